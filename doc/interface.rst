@@ -1,0 +1,494 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and ordering of the cache
+.. ----------------------------------------------------------------------------
+
+=====================================
+Brickwork-L1D interface specification
+=====================================
+
+1 Design
+========
+
+Brickwork-L1D is the vector L1 data cache of one compute unit. It holds 32 KB
+as 512 lines of 64 bytes, 4 ways by 128 sets, and is write-through with no
+dirty state. Loads that hit return one line per cycle. Misses and every store
+go to L2 over a credit-based port. Writes by other agents arrive as remote
+write notices, each naming a 4 KB region, and an acquire invalidates only the
+lines of regions noticed in the closing epoch.
+
+A 48-bit physical address is split as follows.
+
+==============  =========  ===============================================
+Field           Bits       Use
+==============  =========  ===============================================
+Byte offset     [5:0]      ignored by the cache, the access is a line
+Set             [12:6]     one of 128 sets
+Tag             [47:13]    35 bits, compared in the four ways
+Region          [47:12]    36 bits, the 4 KB region named by notices
+==============  =========  ===============================================
+
+2 Clock, reset and latency
+==========================
+
+2.1 Clock
+---------
+
+The block has one clock, ``clk``, at 909 ps in the functional mode and 10 ns in
+the scan shift mode. Every port is sampled and driven on the rising edge.
+There is no asynchronous input.
+
+2.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is registered once at the south
+edge, and that register resets all control state. When ``rst_n`` is sampled
+low at edge *k*, every port is quiet from just after edge *k* until the block
+raises its outputs again: ``req_ready``, ``rsp_valid``, ``l2_req_valid``,
+``l2_fill_credit``, ``l2_link_req`` and ``reg_ack`` are low, and fills,
+returned credits and register requests are ignored. No transfer completes on
+any port while the logic behind it is in reset. ``req_ready`` rises no
+earlier than the second edge after the first edge that samples ``rst_n``
+high.
+
+Notices keep flowing. The three forward registers have no reset, so a notice
+sampled during reset still leaves on the south port exactly three cycles
+later. A notice sampled at edge *k* or later, up to and including the second
+edge that samples ``rst_n`` high, is forwarded but not recorded. This loses
+nothing, because reset also clears every valid bit.
+
+Reset clears the valid and pseudo-LRU bits, the region-table flags, the miss
+tracker, the fill buffer, the notice buffer, the L2 request queue, both credit
+counts, the link state, the event counters, the epoch and the CONTROL
+register. The macro contents and wide data registers are not reset. At power
+up ``rst_n`` must be held low for at least three cycles with ``ntc_in_valid``
+low, so that the forward registers hold known values.
+
+2.3 Latency rule
+----------------
+
+Every latency in this document is counted the same way. Edge 0 is the edge at
+which the block samples the input transfer (``req_valid`` and ``req_ready``
+high before it, or ``ntc_in_valid`` high before it). The latency is the
+number of edges from edge 0 to the edge at which the receiver samples the
+result on the output port. An output register that loads at edge *k*
+therefore gives a latency of *k* + 1.
+
+The three bounds of the block under this rule are given below.
+
+==========================  =====================================  ==========
+Figure                      Definition                             Value
+==========================  =====================================  ==========
+Load hit                    acceptance to ``rsp_valid`` sampled    exactly 8
+Notice forward              ``ntc_in`` sampled to ``ntc_out``      exactly 3
+                            sampled by the unit below
+Notice visible              least gap from a notice to an          at most 6
+                            acquire that always invalidates it
+Acquire                     acceptance to completion sampled       at most 140
+Load hit bandwidth          64 bytes a cycle at 909 ps             70.4 GB/s
+==========================  =====================================  ==========
+
+3 Ports
+=======
+
+The ports are listed below by edge. Inputs are sampled at the rising edge of
+``clk`` and outputs leave registers.
+
+==================  ===  =====  =====  ============================================
+Port                Dir  Width  Edge   Function
+==================  ===  =====  =====  ============================================
+``clk``             in   1      south  core clock
+``rst_n``           in   1      south  synchronous reset, active low
+``req_valid``       in   1      west   request valid
+``req_ready``       out  1      west   request ready
+``req_op``          in   2      west   0 load, 1 store, 2 acquire, 3 reserved
+``req_id``          in   8      west   request id, returned on ``rsp_id``
+``req_addr``        in   48     west   physical address, [5:0] ignored
+``req_mask``        in   64     west   store byte mask, bit *b* for byte *b*
+``req_data``        in   512    west   store data, byte *b* at [8b+7:8b]
+``req_lane``        in   64     west   dword index read by lane *l* at [4l+3:4l]
+``rsp_valid``       out  1      east   response valid, no backpressure
+``rsp_op``          out  2      east   op of the request answered
+``rsp_id``          out  8      east   id of the request answered
+``rsp_data``        out  512    east   lane *l* at [32l+31:32l]
+``l2_link_req``     out  1      north  link request
+``l2_link_ack``     in   1      north  link acknowledge
+``l2_req_valid``    out  1      north  L2 request valid
+``l2_req_op``       out  1      north  0 line read, 1 store
+``l2_req_id``       out  5      north  tracker entry of a read, 0 for a store
+``l2_req_addr``     out  42     north  line address [47:6]
+``l2_req_mask``     out  64     north  store byte mask
+``l2_req_data``     out  512    north  store data
+``l2_req_credit``   in   1      north  one request credit returned a cycle
+``l2_fill_valid``   in   1      north  fill valid
+``l2_fill_id``      in   5      north  tracker entry that the fill answers
+``l2_fill_data``    in   512    north  line data
+``l2_fill_credit``  out  1      north  one fill credit returned a cycle
+``ntc_in_valid``    in   1      north  notice valid, always accepted
+``ntc_in_region``   in   36     north  region number, address [47:12]
+``ntc_out_valid``   out  1      south  forwarded notice valid
+``ntc_out_region``  out  36     south  forwarded region number
+``reg_req``         in   1      south  register request, held until acknowledged
+``reg_write``       in   1      south  1 write, 0 read
+``reg_addr``        in   16     south  register byte address
+``reg_wdata``       in   32     south  write data
+``reg_ack``         out  1      south  acknowledge, one cycle
+``reg_rdata``       out  32     south  read data, valid with ``reg_ack``
+``scan_en``         in   1      south  scan shift enable, 0 in functional mode
+``scan_in``         in   16     south  scan chain inputs
+``scan_out``        out  16     south  scan chain outputs
+==================  ===  =====  =====  ============================================
+
+Payload fields that a table does not name for an op (for example ``rsp_data``
+of a store response, or ``l2_req_data`` of a read) carry no meaning and must
+not be checked.
+
+4 Request port
+==============
+
+4.1 Handshake
+-------------
+
+A request is accepted at an edge where ``req_valid`` and ``req_ready`` are
+both high. ``req_valid`` must stay high with a stable payload until the
+request is accepted. ``req_ready`` is a register and never depends on the
+request presented in the same cycle. In steady state with only load hits and
+no fill or notice activity, ``req_ready`` stays high and one load is accepted
+every cycle.
+
+``req_ready`` is low in these cases:
+
+* in reset, and until the second edge after the reset ends,
+* for one cycle to open a bubble for a fill (section 6.4),
+* for two cycles after a partial store is accepted (section 4.3),
+* from the acceptance of an acquire until its completion has been launched,
+  and after that while the notice buffer drains (section 8.1),
+* while the L2 request queue or the miss tracker has no room for the worst
+  case of the requests already accepted.
+
+4.2 Loads
+---------
+
+A load reads the 64-byte line at ``req_addr[47:6]``. Lane *l* of
+``rsp_data`` returns dword ``req_lane[4l+3:4l]`` of the line, so several
+lanes may return the same dword. The line data include every store accepted
+before the load, and no store accepted after it.
+
+A load that hits returns its response with a latency of exactly 8. A load
+that misses takes a miss-tracker entry. If no other entry is outstanding for
+the line, the entry sends one L2 read. If an entry for the line is
+outstanding, has not started to deliver its fill, and is neither stale nor
+closed, the load joins it and sends no read. The fill answers every load of
+its entry and of the entries joined to it, and installs the line unless the
+entry is stale or closed. Responses to misses have no fixed latency, and they
+can leave before responses to older misses and after younger hits.
+
+4.3 Stores
+----------
+
+Every store is sent to L2 with its byte mask and data, including a store
+whose mask is zero. A store that hits also writes the cache line. A 64-bit
+column word that the mask covers only in part is read, merged and written two
+cycles later, and for such a partial store ``req_ready`` is low for the two
+cycles after its acceptance. A store that misses does not allocate.
+
+A store closes every outstanding tracker entry of its line whose fill has not
+yet passed the store's tag compare. A closed entry's fill answers the loads
+already in that entry and joined to it, but is not installed and takes no new
+joins. A later load of the line misses and sends its own read, which L2 serves
+after the store.
+
+Every store gets one response with ``rsp_op`` = 1 at a latency of exactly 8.
+
+4.4 Acquires
+------------
+
+An acquire ends the current epoch. Its completion response (``rsp_op`` = 2)
+is launched only after every line that could hold data older than a remote
+write noticed in the closing epoch has been invalidated (section 8). No
+request is accepted between the acceptance of an acquire and the launch of
+its completion. ``req_addr``, ``req_mask``, ``req_data`` and ``req_lane`` of
+an acquire are ignored.
+
+4.5 Reserved op
+---------------
+
+A request with ``req_op`` = 3 is accepted, has no effect, and gets one
+response with ``rsp_op`` = 3 at a latency of exactly 8.
+
+5 Response port
+===============
+
+Every accepted request gets exactly one response, and the port has no
+backpressure. ``rsp_valid`` is high for one cycle for each response, with
+``rsp_op`` and ``rsp_id`` of the request. Only load responses carry data.
+Responses of different requests may leave in any order that section 4
+allows.
+
+6 L2 port
+=========
+
+6.1 Link
+--------
+
+After reset the block holds ``l2_link_req`` low until it has sampled
+``l2_link_ack`` low, and then raises ``l2_link_req`` and waits for
+``l2_link_ack`` high. The link is up from the edge that samples the
+acknowledge high, and ``l2_link_req`` stays high until the next reset. While
+the link is down the block sends no request, drops every fill, ignores
+returned request credits and returns no fill credits.
+
+The L2 side must lower ``l2_link_ack`` when it samples ``l2_link_req`` low,
+and may raise it only after it has discarded every request of the block from
+before the reset and every fill still owed to them. This keeps fill ids and
+credit counts consistent when the block is reset alone. An acknowledge that
+is still high from before the reset is never taken for a new one.
+
+6.2 Request channel
+-------------------
+
+The block sends a request by raising ``l2_req_valid`` for one cycle, and each
+request spends one credit. Request credits start at zero after reset and
+count up as the L2 returns them. Each cycle in which ``l2_req_credit`` is
+high while the link is up returns one credit. The L2 must never hold more
+than 31 credits of the block outstanding.
+
+Reads and stores leave in the order in which their requests were accepted on
+the west port. The L2 serves the requests of one port in order, so a read
+sent after a store to the same line returns the stored data. A read carries
+the line address and the tracker entry in ``l2_req_id``. A store carries the
+line address, mask and data, with ``l2_req_id`` = 0.
+
+6.3 Fill channel
+----------------
+
+The L2 may send a fill (``l2_fill_valid`` high for one cycle with
+``l2_fill_id`` and ``l2_fill_data``) only while it holds a fill credit, and
+each fill spends one. When the link comes up the block returns two fill
+credits, one a cycle, for its two fill-buffer slots, and afterwards one credit
+for each slot that it frees. A fill names the tracker entry that sent the read.
+
+6.4 Installing a fill
+---------------------
+
+A fill is installed through a bubble, which the block opens by holding
+``req_ready`` low for one cycle. The fill writes its tag at the bubble's tag
+stage and its data at the same bubble's data stage, so every request in
+flight sees the line's tag and data change at the same pipeline position,
+and accepted hits keep their latency. The victim is the pseudo-LRU way of the
+set, or an invalid way if there is one. A fill whose line is already
+present in the set (installed by an earlier fill) rewrites that way, so a
+line never stands in two ways. A fill is held back while a partial
+store to the same set has been accepted and has not yet written its merged
+word. Each load answered by a fill takes one response slot, so a fill with
+several joined loads opens one bubble for each.
+
+7 Notices
+=========
+
+7.1 Forwarding
+--------------
+
+Every notice sampled on ``ntc_in_valid`` and ``ntc_in_region`` leaves on
+``ntc_out_valid`` and ``ntc_out_region`` exactly three cycles later, in every
+cycle and in reset too. The forward path has no stall and no reset.
+
+7.2 Recording
+-------------
+
+A notice is recorded in a 256-entry region table. The entry index is the XOR
+fold of the region number *r* to 8 bits, and the entry holds the other 28
+bits.
+
+.. code-block:: text
+
+   index      = r[7:0] ^ r[15:8] ^ r[23:16] ^ r[31:24] ^ {4'b0, r[35:32]}
+   region_tag = r[35:8]
+
+An index and a region tag name one region. The line of tag *t* in set *s*
+lies in region {*t*, *s*\ [6]}, whose region tag is *t*\ [34:7].
+
+Each notice is stamped with the epoch current at the edge that samples it.
+Each entry has two flags, written in the current epoch and written in the
+closing epoch, which reset clears. A recent-region filter drops a notice
+whose region was recorded in the current epoch by one of the last four
+recorded notices. Other notices wait in a 16-entry notice buffer, in order,
+until the table writer takes them, one a cycle when the table is free. The
+action depends on the entry's flags and the notice's stamp.
+
+===========  ====================  ====================================================
+Stamp        Entry flags           Action
+===========  ====================  ====================================================
+any          none (free entry)     write the region tag, set the stamp's flag
+current      current               same region: nothing; other region: table conflict,
+                                   the next acquire does a full invalidate
+current      closing only          same region: set current; other region: wait at the
+                                   head of the buffer until the walk ends
+closing      closing               same region: nothing; other region: table conflict,
+                                   the acquire already accepted does a full invalidate
+===========  ====================  ====================================================
+
+A notice that finds the buffer full is a table conflict for the acquire that
+closes its epoch.
+
+7.3 Rate and burst
+------------------
+
+Outside a walk the writer takes one notice a cycle, so notices at any rate up
+to one a cycle never fill the buffer. During a walk the writer may have no
+table cycle at all, so the buffer absorbs up to 16 notices that pass the
+filter in one walk. After the walk the buffer drains at one notice a cycle. At
+a rate of one notice in eight cycles or less, no notice is lost and no full
+invalidate happens without a real conflict. Notices above that rate can turn
+an acquire into a full invalidate, which is always correct.
+
+8 Acquires and the walk
+=======================
+
+8.1 Acceptance
+--------------
+
+At the acceptance of an acquire the epoch advances, the current flags become
+the closing flags, and every tracker entry that is outstanding becomes stale.
+A stale entry's fill answers the loads already in it and joined to it, is not
+installed, and takes no new joins.
+
+After the completion of an acquire, ``req_ready`` stays low while the notice
+buffer holds a notice old enough to delay the next walk's start beyond six
+cycles, for at most 32 cycles. When that wait runs out, every buffered notice
+is dropped and turned into the full-invalidate flag for the next acquire. An
+acquire is therefore never starved.
+
+8.2 Walk
+--------
+
+The walk starts once every notice of the closing epoch has been written, at
+most six cycles after acceptance. It sweeps the 128 sets, one a cycle. For
+each valid line whose region entry is flagged in the closing epoch, it reads
+that entry's region tag from the copy of the line's way and clears the valid
+bit when the region tag matches. With the full-invalidate flag set, or the
+CONTROL register's force bit set, all 512 valid bits clear in one cycle
+instead. When the walk ends the closing flags clear.
+
+A notice sampled at the edge that accepts the acquire, or before it, belongs
+to the closing epoch and is visible to that acquire. The completion is
+sampled by the receiver at most 140 cycles after acceptance, under any notice
+traffic.
+
+9 Register port
+===============
+
+9.1 Handshake
+-------------
+
+The block takes an access at an edge that samples ``reg_req`` high while no
+access is in progress. ``reg_ack`` is high for one cycle with a latency of 2,
+and carries ``reg_rdata`` for a read. The requester holds ``reg_req``,
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable until it samples
+``reg_ack``, and the block ignores ``reg_req`` at the two edges after the take,
+so the next access can be presented right after the acknowledge.
+
+9.2 Registers
+-------------
+
+The registers are listed below. Addresses not listed read as zero and ignore
+writes, and every access is acknowledged.
+
+=======  ======================  ======  ==================================================
+Offset   Name                    Access  Content
+=======  ======================  ======  ==================================================
+0x0000   ``ID``                  RO      0x4C314430
+0x0004   ``CONTROL``             RW      bit 0: force a full invalidate at the next acquire,
+                                         cleared by the block when that acquire completes
+0x0008   ``STATUS``              RO      bit 0 link up, bit 1 walk active, [6:2] notice
+                                         buffer level, [11:7] tracker entries in use,
+                                         [17:12] request credits held
+0x000C   ``EPOCH``               RO      [15:0] epoch, counted up at each acquire
+0x0010   ``COUNTER_CLEAR``       WO      any write clears every counter below
+0x0020   ``LOAD_HITS``           RO      loads that hit
+0x0024   ``LOAD_MISSES``         RO      loads that missed
+0x0028   ``STORES``              RO      stores accepted
+0x002C   ``ACQUIRES``            RO      acquires completed
+0x0030   ``FULL_INVALIDATES``    RO      acquires that cleared every line
+0x0034   ``TABLE_CONFLICTS``     RO      table conflicts, buffer overflows included
+0x0038   ``NOTICES_RECORDED``    RO      notices taken by the table writer
+0x003C   ``NOTICES_FILTERED``    RO      notices dropped by the recent-region filter
+0x0040   ``BUFFER_OVERFLOWS``    RO      notices that found the buffer full
+0x0044   ``LINES_INVALIDATED``   RO      lines cleared by walks
+=======  ======================  ======  ==================================================
+
+The counters are 32 bits wide and wrap. Reset and ``COUNTER_CLEAR`` set them
+to zero. ``MISS_ENTRIES`` tracker entries are implemented, 16 in this
+release.
+
+10 Requests that meet
+=====================
+
+The outcome, or that the order is free, is given below for every case in
+which requests meet on one address or resource.
+
+=========================================  =====================================================
+Case                                       Outcome
+=========================================  =====================================================
+Load after store, same line                the load sees the store, by hit data, by its own
+                                           read behind the store, or by a closed entry's rule
+Store after load, same line                the load returns the data from before the store
+Store against a pending fill of its line   the entry is closed, its loads get the fill data,
+                                           the fill is not installed
+Fill bubble against accepted hits          the hit returns the line that its tag compare saw
+Fill against a partial store, same set     the fill waits until the merged word is written
+Load joining a miss                        joins only an entry that has not started to
+                                           deliver and is neither stale nor closed
+Two fills to one set                       installed one bubble after the other, each to its
+                                           own victim
+Notice against notice, same entry          taken in order, by the table in section 7.2
+Notice against acquire                     a notice sampled at or before the acceptance edge
+                                           is in the closing epoch, later ones are in the
+                                           new epoch
+Acquire against outstanding misses         every outstanding entry becomes stale
+Reads and stores on the L2 channel         sent in acceptance order
+Responses of hits and misses               order is free, ids tell them apart
+Fill response against acquire completion   order is free, each leaves in its own cycle
+Register access against traffic            counters count every event, in any order
+=========================================  =====================================================
+
+11 Reset in traffic
+===================
+
+A reset of the block alone is handled as follows.
+
+=========================  ==============================================================
+Port                       Behaviour
+=========================  ==============================================================
+Request and response       requests accepted before the reset get no response
+L2 request channel         requests queued before the reset are lost, credits restart
+                           at zero, the L2 discards old requests before it acknowledges
+L2 fill channel            fills are dropped until the link is up again
+Notices                    forwarded in every cycle, not recorded during reset
+Register port              an access in progress gets no acknowledge
+=========================  ==============================================================
+
+A request presented in the first cycle in which ``req_ready`` is high again
+is accepted and served normally.
+
+12 Electrical and timing budgets
+================================
+
+Each port is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 5 fF.
+External delays are counted from the mean clock arrival at the registers.
+Inside the block each input and output path has the budget given below, which
+is 909 ps less 27 ps of setup uncertainty less the external delay, before the
+5% derate and the register's setup.
+
+=========================  ============  =============
+Ports                      External      Inside block
+=========================  ============  =============
+``req_`` (west)            365 ps        517 ps
+``rsp_`` (east)            410 ps        472 ps
+``l2_``, ``ntc_in_``       500 ps        382 ps
+``ntc_out_``, ``reg_``     455 ps        427 ps
+``rst_n``                  455 ps        427 ps
+=========================  ============  =============
+
+``req_ready`` leaves a register, gated only by the reset register, and is held
+to the west budget.

@@ -1,0 +1,40 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x64.v
+// Plain-overwrite simulation model of the 256x64 macro
+// ----------------------------------------------------------------------------
+// Contents start unknown, or random with +sram_random. Read data is driven
+// unknown after a write and while the macro is idle, because the wrappers
+// must use it only in the cycle after an enabled read.
+module fakeram_256x64 (
+    output reg  [63:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [63:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [63:0] memory [0:255];
+    integer           row;
+
+    initial begin
+        for (row = 0; row < 256; row = row + 1) begin
+            if ($test$plusargs("sram_random"))
+                memory[row] = {$random, $random};
+            else
+                memory[row] = {64{1'bx}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+            rd_out          <= {64{1'bx}};
+        end else if (ce_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= {64{1'bx}};
+        end
+    end
+
+endmodule
