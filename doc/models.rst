@@ -80,9 +80,9 @@ No fill from before a reset answers a load   assertion at the fill
 after it
 ===========================================  =================================
 
-A reset can rescue a stuck state, so the model starts twice: once with the
-reset armed and once without it. Liveness is then checked in a state space
-where no reset can help.
+A reset can rescue a stuck state, so the model starts twice, once with the
+reset armed and once without it. Liveness is therefore also checked in a
+state space where no reset can help.
 
 1.3 Left out
 ------------
@@ -119,9 +119,11 @@ Age limit                  4 edges (4)
 Wait W                     4 cycles (16)
 =========================  ===================================================
 
-The schedule of the model is the schedule of the RTL. The table below gives
-the edges of one notice and one acquire, with edge 0 as the acquire's
-acceptance and 128 sets.
+The model follows the schedule below, with edge 0 as the acquire's
+acceptance and 128 sets. The copy read and the compare each have their own
+stage here, so the model's walk is no shorter than the block's. The bound
+that matters for the walk start does not depend on those stages: every
+closing notice must be written by edge 5.
 
 =====  =======================================================================
 Edge   Event
@@ -145,8 +147,7 @@ n+4    compare result applied (flag set, conflict or wait)
 
 ``notice_ready`` is registered from the registers of the cycle and request
 control registers ``req_ready`` from it, so an acquire accepted at edge 0 was
-allowed by the buffer state after edge -3. A closing notice must be written
-by edge 5, one edge before the first copy read.
+allowed by the buffer state after edge -3.
 
 2.2 Properties
 --------------
@@ -191,19 +192,22 @@ The figures below are from one ``make model`` run on a 15-core machine.
 ==========  ==========  ==============  ========  ========
 Model       States      Rules fired     Time      Result
 ==========  ==========  ==============  ========  ========
-messages    STATES_M    RULES_M         TIME_M    pass
-pipeline    STATES_P    RULES_P         TIME_P    pass
+messages    11,923,871  48,667,996      260 s     pass
+pipeline    22,451,640  243,371,992     267 s     pass
 ==========  ==========  ==============  ========  ========
 
-The liveness proof of the message model runs on one thread and takes most of
-its time.
+The liveness proof of the message model runs on one thread and takes about
+230 s of its time. The cycle model took 192 s on an idle machine. Both stay
+under five minutes only at these sizes: two stores and two remote writes in
+one message run took over ten minutes, and per-notice ages or a second way in
+the cycle model gave more than 20 million states before the search ended.
 
 4 Findings and decisions
 ========================
 
 The models found the faults below in first drafts of the rules, and their
-writing forced the decisions listed with them. Each decision is in the RTL of
-``notice_unit``, ``region_table`` and ``acquire_walk``.
+writing forced the decisions listed with them. The RTL of ``notice_unit``,
+``region_table`` and ``acquire_walk`` follows each decision.
 
 ====  ========================================  ===============================
 ID    Finding                                   Decision
@@ -220,8 +224,8 @@ M2    The handshake of decision D3 holds only   Fills, request credits and
                                                 old link after raising the
                                                 acknowledge.
 M3    The L2 discards the block's requests      A reset of the block alone can
-      from before a reset, stores included, and lose stores whose completion
-      the block's own queue is reset, so a      has left on ``rsp_``. A load
+      from before a reset, stores included,     lose stores whose completion
+      and the block's own queue is reset, so a  has left on ``rsp_``. A load
       store completed on ``rsp_`` can be lost.  after the reset returns the
                                                 L2's copy. The specification
                                                 states this.
@@ -312,7 +316,7 @@ Case                           Sequence                            Expected outc
                                closing-only entry of another       only when the head age is at
                                region and waits, notices of other  most 4, every noticed line is
                                indices arrive every cycle, a       invalidated, acquire_cycles is
-                               second acquire waits on            at most 140.
+                               second acquire waits on             at most 140.
                                ``req_ready``.
 ``write_on_acceptance_edge``   Notice sampled one cycle before an  The acquire invalidates the
                                acquire's acceptance, to a free     region's lines.

@@ -143,7 +143,7 @@ var
   floor_pending : array [Line] of RemoteCount;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Channel and state procedures
 -- ----------------------------------------------------------------------------
 
 procedure send_down(kind : DownKind);
