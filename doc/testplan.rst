@@ -1,0 +1,302 @@
+.. ----------------------------------------------------------------------------
+.. testplan.rst
+.. Runs, checks and figures of the top-level testbench
+.. ----------------------------------------------------------------------------
+
+===========================
+Brickwork-L1D test plan
+===========================
+
+1 Testbench
+===========
+
+The top-level testbench ``brickwork_l1d_tb`` holds one instance of the block,
+``dut``, with its default parameters. It is written from the interface
+specification alone and touches only the ports. Every port is sampled in the
+low phase of the clock before each rising edge, and every input for that edge
+is chosen at the same time, so the bench knows each transfer before the block
+samples it. The clock period is taken from ``+period_ns``.
+
+The bench is made of the parts below.
+
+================================  ==================================================
+File                              Content
+================================  ==================================================
+``tb/brickwork_l1d_tb.sv``        clock, ports, per-edge checks, scenario helpers,
+                                  random traffic and figures
+``tb/brickwork_l1d_tests.svh``    directed and random tests, included in the
+                                  scenario class
+``tb/reference_model.sv``         reference model of the line contents and the load
+                                  scoreboard
+``tb/l2_model.sv``                L2 with in-order service, credits, fills and the
+                                  link handshake
+``tb/runs.txt``                   plusargs of every run, one run a line
+================================  ==================================================
+
+The include file needs ``tb`` on the include path.
+
+1.1 Reference model
+-------------------
+
+The L2 memory is a sparse array of lines. Each line keeps the history of its
+versions, each stamped with a global sequence number, as stores of this port
+are served in L2 order and as the remote-writer model writes lines and then
+sends a notice for their region. A line that was never written holds a fixed
+pattern derived from its address.
+
+A load passes when every byte of every lane equals the same byte of a version
+of its line that lies between a lower and an upper bound. The lower bound is
+the newest of the following:
+
+* the last store of this port accepted before the load that covers the byte,
+  whose data is the only legal value while that store has not reached the L2,
+* for each region, the version current when its last notice was sampled at or
+  before the acceptance of an acquire accepted before the load,
+* after a reset of the block, the version current at the reset edge, and once
+  the L2 has discarded the old requests, the version current at that point.
+
+The upper bound is the version current when the response is sampled, and no
+later than the version before the first store of this port accepted after the
+load. Bytes are judged one by one, because a hit may return a line that was
+filled before a remote write and then updated by a local store, which never
+existed as a whole in the L2.
+
+1.2 L2 model
+------------
+
+The L2 serves requests in arrival order after a random latency, applies
+stores to the reference model, and returns fills after a second random
+latency, in or out of order. It returns a request credit while its requests
+in the block and in its queue stay below a set limit (1 to 31), and it can
+hold credits back or return them one at a time. Fills for chosen lines can be
+held and released at a chosen edge. The link acknowledge rises a set number
+of cycles after the L2 samples ``l2_link_req`` high, and falls a set number of
+cycles after it samples it low. In that window a slow L2 can keep serving and
+sending fills with the fill credits that it still holds. When the
+acknowledge falls, every request and fill of the old link is discarded.
+
+2 Checks
+========
+
+The checks below run at every edge of every run. Section numbers refer to the
+interface specification.
+
+=========================================  ======================================================  =========
+Check                                      Rule                                                    Section
+=========================================  ======================================================  =========
+Quiet ports in reset                       ``req_ready``, ``rsp_valid``, ``l2_req_valid``,         2.2
+                                           ``l2_fill_credit``, ``l2_link_req`` and ``reg_ack``
+                                           low from the edge after ``rst_n`` is sampled low to
+                                           the second edge sampling it high, ``req_ready`` one
+                                           edge longer
+Known outputs                              control outputs known after reset, payloads known       2.2
+                                           while valid
+Notice forward                             every notice leaves south exactly three cycles later,   7.1
+                                           with its region, in reset too, and nothing else leaves
+Responses                                  one response per accepted request, with its op and id,  5
+                                           none for requests accepted before a reset
+Load data                                  the reference model's byte bounds                       4.2, 8
+Fixed latencies                            store, reserved op and known hit exactly 8              2.3, 4
+Acquire                                    completion at most 140 cycles after acceptance, no      4.4, 8.2
+                                           acceptance in between up to 8 cycles before it
+Partial store                              ``req_ready`` low at the two edges after a store with   4.3
+                                           a column word covered in part
+L2 order                                   reads and stores leave in acceptance order, stores      6.2
+                                           with their line, mask and data and id 0, reads with
+                                           the line of a load and a tracker entry below 16
+Joins                                      no second read for a line while an earlier entry of     4.2
+                                           it could still take the load
+Credits                                    no request without a request credit, at most two fill   6.2, 6.3
+                                           credits held by the L2, two returned after the link
+                                           comes up, none while the link is down
+Link                                       ``l2_link_req`` rises only after the acknowledge was    6.1
+                                           sampled low since reset, and stays high until reset
+Register port                              ``reg_ack`` exactly two edges after each take, and      9.1
+                                           never otherwise
+Response time-out                          every accepted request is answered within 16,000        5
+                                           cycles, and every run has a watchdog
+=========================================  ======================================================  =========
+
+Register values are checked where the specification fixes them: ``ID``,
+``CONTROL`` bit 0, unlisted addresses, writes to read-only registers,
+``EPOCH``, the ``STATUS`` fields when nothing is in flight, during a walk and
+with misses waiting, and every counter after directed sequences whose events
+the specification fixes.
+
+3 Runs
+======
+
+The bench has ten runs, listed below with what each covers. R1 to R12 are
+the findings of the design review, and S1 to S5 are the later review cases of
+the same document.
+
+======================================  =========================================================
+Run                                     Content
+======================================  =========================================================
+``+test=workload``                      256 lines warmed, 4,000 load hits back to back, then
+                                        14,000 cycles of mixed loads, stores, misses, remote
+                                        writes, notices and acquires, which also give the
+                                        activity for power
+``+test=latency``                       650 known hits over every way of 16 sets, stores
+                                        followed by hits, reserved ops, stores that miss, notice
+                                        to acquire gaps 0 to 8, a notice every cycle
+``+test=misses``                        200 distinct misses, joins of three loads, tracker full
+                                        with fills held, one request credit, credits exhausted
+                                        then returned one at a time, a second load near the first
+                                        fill's arrival, two fills to one empty set, eight lines
+                                        through one set, refills with complementary data
+``+test=stores``                        every mask kind on present lines, stores that miss, load
+                                        after store and store after load, a store against a
+                                        pending fill swept from 6 cycles before to 10 after, a
+                                        hit and a partial store to the victim swept around a fill
+                                        to its set in each way, a store behind a read waiting for
+                                        a credit
+``+test=notices``                       recent-region filter, busy walk with a notice at walk
+                                        cycle 40, 16 and 30 notices in a busy walk, table
+                                        conflict, a notice of another region of one entry 0 to 3
+                                        cycles before the acquire, closing entry of another and
+                                        of the same region, force bit, one notice in eight cycles
+                                        over four acquires and over the walk of a full cache,
+                                        region entry rewritten with the complementary tag
+``+test=acquires``                      24 acquires under one notice a cycle with loads between,
+                                        8 acquires issued at once, a miss held across 2 and 70
+                                        acquires, acquires among slow misses
+``+test=reset``                         one-cycle reset with a register access pending, ten-cycle
+                                        reset under one notice a cycle with register requests in
+                                        it and an access right after it, resets while fills and
+                                        credits arrive, old acknowledge and old fill after reset,
+                                        every tracker entry outstanding at reset with fills 0 to
+                                        50 cycles later, reset while the link is being raised,
+                                        random resets in traffic
+``+test=registers``                     every register, unlisted addresses, read-only writes,
+                                        back-to-back accesses, every counter after known events,
+                                        ``STATUS`` in a walk and with misses waiting, force bit,
+                                        register requests in reset, notices around the end of a
+                                        reset, register reads in traffic
+``+test=random +seed=1``                random mix over 13 regions with 6 lines a set, one pair
+                                        of regions on one entry, random L2 latencies and credit
+                                        limits, notice storms, resets and register reads
+``+test=random +seed=2 +sram_random``   the same with another seed and random macro contents
+======================================  =========================================================
+
+The review findings and cases are covered by the runs below.
+
+=======  ==========================================================  ======================
+Finding  Test                                                        Run
+=======  ==========================================================  ======================
+R1       busy walk with a notice at walk cycle 40 clears only that   notices, latency
+         region, 16 notices in a busy walk, one notice in eight
+         cycles with no full invalidate, notice on the acceptance
+         edge
+R2       every notice forwarded in exactly 3 cycles through resets   reset, registers
+         of 1 and 10 cycles, notices around the end of a reset
+R3       reset with every tracker entry outstanding, old fills up    reset
+         to 50 cycles later, a miss in the first cycle after reset,
+         credit balance in ``STATUS``
+R4       store against a pending fill of its line, swept             stores
+R5       hit of the victim swept around the fill bubble, each way    stores
+R6       miss held across 2 and 70 acquires, the stale fill sent     acquires
+         last, a later load must send its own read
+R7       complementary refills and region tags, X and random macro   misses, notices,
+         contents                                                    random
+R12      acquire time under one notice a cycle                       acquires
+S1       notice of another region of one entry 0 to 3 cycles         notices
+         before the acquire
+S2       partial store to the victim swept around a fill to its set  stores
+S3       acknowledge kept high 12 cycles after the request falls,    reset
+         old fill 4 to 13 cycles after the reset edge
+S4       load and store of one line with no request credit, credits  stores
+         returned one at a time
+S5       every known hit exactly 8, every notice exactly 3           all
+=======  ==========================================================  ======================
+
+R8 to R11 concern the power grid, the budgets, the macro area and the layers,
+and have no bench test.
+
+The figures that each run prints are listed below.
+
+======================================  ===================================================
+Run                                     Figures
+======================================  ===================================================
+``+test=workload``                      ``load_hit_gbps``, ``hit_latency_cycles``,
+                                        ``notice_forward_cycles``, ``acquire_cycles``
+``+test=latency``                       ``hit_latency_cycles``, ``notice_visible_cycles``,
+                                        ``notice_forward_cycles``, ``acquire_cycles``
+``+test=misses``                        ``hit_latency_cycles``, ``acquire_cycles``
+``+test=stores``                        ``hit_latency_cycles``
+``+test=notices``                       ``hit_latency_cycles``, ``notice_forward_cycles``,
+                                        ``acquire_cycles``
+``+test=acquires``                      ``notice_forward_cycles``, ``acquire_cycles``
+``+test=reset``                         ``notice_forward_cycles``, and ``acquire_cycles``
+                                        when its random traffic holds an acquire
+``+test=registers``                     ``hit_latency_cycles``, ``notice_forward_cycles``,
+                                        ``acquire_cycles``
+``+test=random``                        ``notice_forward_cycles``, ``acquire_cycles``
+======================================  ===================================================
+
+4 Figures
+=========
+
+Each run prints a figure once, as ``FIGURE name value``, when it has measured
+it. The figures and their bounds are given below.
+
+===========================  ============================================================  ==========
+Figure                       Measurement                                                   Bound
+===========================  ============================================================  ==========
+``load_hit_gbps``            64 bytes per accepted load over 4,000 back-to-back hits,      at least
+                             from the simulated time between the first and the last        70.0
+                             acceptance plus one period (workload run)
+``hit_latency_cycles``       worst latency of a load known to hit: lines filled and        at most 8
+                             never evicted or invalidated, at most four lines a set
+``notice_visible_cycles``    least gap from a notice to the acceptance of an acquire       at most 6
+                             such that every gap from it up to 8 invalidated the lines
+                             of the notice's region (latency run)
+``notice_forward_cycles``    the largest notice forward latency, or the smallest when the  exactly 3
+                             largest is 3; every notice is checked to be exactly 3
+``acquire_cycles``           worst acquire from acceptance to completion                   at most 140
+===========================  ============================================================  ==========
+
+5 Choices where the specification is open
+=========================================
+
+The bench takes the readings below where the specification leaves a point
+open.
+
+* A register request sampled at the reset edge or while the reset register
+  holds the reset is ignored. One sampled at the edge after the first edge
+  that samples ``rst_n`` high is taken.
+* The launch of an acquire's completion has no fixed edge, so the bench only
+  requires that no request be accepted more than 8 cycles before the
+  completion is sampled. Loads accepted after an acquire must see every notice
+  of its closing epoch.
+* ``NOTICES_RECORDED`` counts a notice that the table writer takes and finds
+  already recorded. It is not checked where the writer finds a conflict.
+  ``LINES_INVALIDATED`` is not checked after a full invalidate.
+* Bits of ``CONTROL`` and ``STATUS`` that no field names are not checked.
+* The L2 model returns request credits from the edge after the block samples
+  the acknowledge high.
+* The partial-store stall is required for every store with a column word
+  covered in part, whether it hits or misses, because ``req_ready`` is a
+  register.
+* With one notice in eight cycles through the walk of a full cache, up to 17
+  notices can arrive in one walk while the buffer holds 16. The bench holds
+  the block to the statement that nothing is lost at that rate.
+
+6 Running
+=========
+
+Each run is built and run with Verilator from the project's root.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -Itb --top-module brickwork_l1d_tb \
+       rtl/*.v tb/models/*.v ICG_MODEL.v \
+       tb/reference_model.sv tb/l2_model.sv tb/brickwork_l1d_tb.sv \
+       -Mdir build/tb/obj -o sim
+   build/tb/obj/sim +test=latency +period_ns=0.909
+
+``ICG_MODEL.v`` stands for a simulation model of the kit's clock-gate cell.
+A run passes when its last line is ``BENCH PASS``. An error prints
+``BENCH ERROR`` with the edge, the rule and the section, and the run ends with
+``BENCH FAIL`` and a nonzero status. ``+verilator+error+limit+N`` keeps a run
+going past its first errors, and ``+watchdog=N`` changes the limit of edges.
