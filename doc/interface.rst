@@ -275,13 +275,22 @@ A fill is installed through a bubble, which the block opens by holding
 ``req_ready`` low for one cycle. The fill writes its tag at the bubble's tag
 stage and its data at the same bubble's data stage, so every request in
 flight sees the line's tag and data change at the same pipeline position,
-and accepted hits keep their latency. The victim is the pseudo-LRU way of the
-set, or an invalid way if there is one. A fill whose line is already
-present in the set (installed by an earlier fill) rewrites that way, so a
-line never stands in two ways. A fill is held back while a partial
+and accepted hits keep their latency. The victim is the lowest-numbered
+invalid way of the set, or the pseudo-LRU way when all four are valid. A
+fill whose line has already been installed by an earlier fill answers its
+loads but is not installed again, so a line never stands in two ways. A
+fill is held back while a partial
 store to the same set has been accepted and has not yet written its merged
 word. Each load answered by a fill takes one response slot, so a fill with
 several joined loads opens one bubble for each.
+
+Each set keeps three pseudo-LRU bits (b0, b1, b2), cleared by reset. A hit
+or an install in way *w* sets b0 to the inverse of *w*\ [1], and sets b1
+(when *w*\ [1] is 0) or b2 (when *w*\ [1] is 1) to the inverse of
+*w*\ [0]. When all four ways are valid the victim is way {b0, b2} if b0 is
+1, else way {b0, b1}. The bits that choose a victim include every hit and
+install whose tag compare came at least eight cycles before the fill's
+bubble. Hits closer to the bubble may or may not count.
 
 7 Notices
 =========
@@ -368,7 +377,10 @@ each valid line whose region entry is flagged in the closing epoch, it reads
 that entry's region tag from the copy of the line's way and clears the valid
 bit when the region tag matches. With the full-invalidate flag set, or the
 CONTROL register's force bit set, all 512 valid bits clear in one cycle
-instead. When the walk ends the closing flags clear.
+instead. When the walk ends the closing flags clear. Without a full
+invalidate, a line is cleared only if its region entry is flagged in the
+closing epoch and holds the line's region tag, so a line of a region that
+no closing-epoch notice shares an entry with stays valid and keeps hitting.
 
 A notice sampled at the edge that accepts the acquire, or before it, belongs
 to the closing epoch and is visible to that acquire. The completion is
