@@ -430,7 +430,7 @@ Offset   Name                    Access  Content
 =======  ======================  ======  ==================================================
 
 The counters are 32 bits wide and wrap. Reset and ``COUNTER_CLEAR`` set them
-to zero. ``MISS_ENTRIES`` tracker entries are implemented, 16 in this
+to zero. ``MISS_ENTRIES`` tracker entries are implemented, 24 in this
 release.
 
 10 Requests that meet

@@ -395,28 +395,31 @@ band.
 -----------
 
 The outline is a rectangle of about 1.8:1, long side west to east, at 52%
-starting utilization counting the macros at their LEF area. The cell area
-below is an estimate of 0.18 um2 a cell (Brickwork-L1D architecture plan,
-section 8). It will be replaced by the cell area of the first synthesis, with
-flops counted at the scan flop's area, and the outline is frozen at RTL
-freeze.
+starting utilization counting the macros at their LEF area. The cell area is
+that of the first synthesis with ``MISS_ENTRIES`` at 24 (46,303 cells, of
+which 14,607 are flops), with each flop counted at the area of the scan flop
+that replaces it after the floorplan (0.3645 um2 for ``SDFHx1`` against
+0.2916 um2 for ``DFFHQNx1``). The outline is frozen at RTL freeze.
 
 The derivation is given below.
 
-=================================  ==========================  ====================
-Quantity                           Derivation                  Value
-=================================  ==========================  ====================
-macro area                         section 3.1                 14,181 um2
-standard-cell area (estimate)      48,000 x 0.18 um2           8,640 um2
-core area at 52%                   (14,181 + 8,640) / 0.52     43,886 um2
-core height                        sqrt(43,886 / 1.8)          156 um
-core width                         1.8 x 156                   281 um
-core on the site and row grid      5,204 sites x 578 rows      281.016 x 156.06 um
-utilization of that core           22,821 / 43,855             52.0%
-macro share of the core            14,181 / 43,855             32%
-cell density outside the macros    8,640 / 29,674              29%
-die                                core + 2.16 um each side    285.336 x 160.38 um
-=================================  ==========================  ====================
+=================================  ==============================  ====================
+Quantity                           Derivation                      Value
+=================================  ==============================  ====================
+macro area                         section 3.1                     14,181 um2
+cell area as synthesized           synthesis area less macros      7,454 um2
+scan flop growth                   14,607 x (0.3645 - 0.2916)      1,065 um2
+cell area at start                 7,454 + 1,065                   8,519 um2
+core area at 52%                   (14,181 + 8,519) / 0.52         43,654 um2
+core height                        sqrt(43,654 / 1.8), 577 rows    155.79 um
+core width                         43,654 / 155.79, 5,189 sites    280.206 um
+utilization of that core           22,700 / 43,653                 52.0%
+macro share of the core            14,181 / 43,653                 32%
+die                                core + 2.16 um each side        284.526 x 160.11 um
+=================================  ==============================  ====================
+
+The floorplan check measured 52.0% on the floorplan and 53.3% after global
+placement, where timing repair and the scan-enable tree have added cells.
 
 9.2 Macro placement
 -------------------
@@ -447,16 +450,16 @@ are listed below.
 ==============  =============  ==============  ==========================================
 Region          x (um)         y (um)          Content
 ==============  =============  ==============  ==========================================
-request band    0 to 30        0 to 156        request register, hazard control, walk
+request band    0 to 30        0 to 155.8      request register, hazard control, walk
                                                index register, notice forward
 tag column      30 to 46.7     13 to 102.6     four ways, 1.08 um apart
 region copies   13.4 to 63.3   106.9 to 148.9  two pairs facing 6 um channels
 data array      51.0 to 239.3  13 to 98.0      four pairs of 45.44 um with 12 um
                                                channels, 2.16 um back gaps
-north band      63.3 to 281    98 to 156       L2 port, request queue, fill buffer and
+north band      63.3 to 280.2  98 to 155.8     L2 port, request queue, fill buffer and
                                                tracker, sliced by column
-east band       239.3 to 281   0 to 156        crossbar, ``rsp_`` register
-south band      0 to 281       0 to 13         reset register, register port, notice
+east band       239.3 to 280.2 0 to 155.8      crossbar, ``rsp_`` register
+south band      0 to 280.2     0 to 13         reset register, register port, notice
                                                forward
 ==============  =============  ==============  ==========================================
 

@@ -113,6 +113,8 @@ Link                                       ``l2_link_req`` rises only after the 
                                            sampled low since reset, and stays high until reset
 Register port                              ``reg_ack`` exactly two edges after each take, and      9.1
                                            never otherwise
+Victim                                     a fill never evicts the line of a full set that was     6.4
+                                           used last (checked where the bench knows the set)
 Response time-out                          every accepted request is answered within 16,000        5
                                            cycles, and every run has a watchdog
 =========================================  ======================================================  =========
@@ -141,10 +143,13 @@ Run                                     Content
                                         followed by hits, reserved ops, stores that miss, notice
                                         to acquire gaps 0 to 8, a notice every cycle
 ``+test=misses``                        200 distinct misses, joins of three loads, tracker full
-                                        with fills held, one request credit, credits exhausted
-                                        then returned one at a time, a second load near the first
-                                        fill's arrival, two fills to one empty set, eight lines
-                                        through one set, refills with complementary data
+                                        with fills held, the same lines missed again after their
+                                        entries retired, joined loads under a stream of hits, one
+                                        request credit, credits exhausted then returned one at a
+                                        time, a second load near the first fill's arrival, two
+                                        fills to one empty set, eight lines through one set,
+                                        refills with complementary data, the line used last kept
+                                        by a fill in every set
 ``+test=stores``                        every mask kind on present lines, stores that miss, load
                                         after store and store after load, a store against a
                                         pending fill swept from 6 cycles before to 10 after, a
@@ -157,7 +162,10 @@ Run                                     Content
                                         cycles before the acquire, closing entry of another and
                                         of the same region, force bit, one notice in eight cycles
                                         over four acquires and over the walk of a full cache,
-                                        region entry rewritten with the complementary tag
+                                        walks over a full cache with two ways of every set
+                                        flagged at both epoch parities, notices of the closing
+                                        regions during a busy walk, region entry rewritten with
+                                        the complementary tag
 ``+test=acquires``                      24 acquires under one notice a cycle with loads between,
                                         8 acquires issued at once, a miss held across 2 and 70
                                         acquires, acquires among slow misses
@@ -273,6 +281,12 @@ open.
   already recorded. It is not checked where the writer finds a conflict.
   ``LINES_INVALIDATED`` is not checked after a full invalidate.
 * Bits of ``CONTROL`` and ``STATUS`` that no field names are not checked.
+* The specification names no pseudo-LRU policy, so the bench only requires
+  that a fill into a full set never evicts the line used last.
+* Tests that aim at a given way (the victim sweeps and the walks over a full
+  cache) fill empty sets in order and expect the fills to take the ways in
+  that order. No check depends on it, and another order only moves the way
+  that a trial aims at.
 * The L2 model returns request credits from the edge after the block samples
   the acknowledge high.
 * The partial-store stall is required for every store with a column word

@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/synth/brickwork_l1d.v"
-def   = "build/flow/final/brickwork_l1d.def"
-gds   = "build/flow/final/brickwork_l1d.gds"
+synth = "build/flow/1_synth.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -39,3 +39,40 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# Port budgets beyond the locked ones: req_ready is held to the west budget,
+# the shift mode keeps each edge's budget, and every port has a driver and a
+# load (a mid-size buffer in the neighbouring block, 5 fF of wire and pin)
+[[timing.port]]
+name      = "req_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = "req_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = "rsp_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = "l2_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "ntc_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5

@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off targets of the cache
+# -----------------------------------------------------------------------------
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+CONFIG        := signoff/brickwork_l1d.toml
+SIGNOFF_DIR   := build/signoff
+JOBS          ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: test function signoff
+
+# Function checks of the sign-off command: bench, coverage and mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_DIR)/function
+
+# Continuous integration: function checks, the flow through global placement,
+# equivalence of the placed netlist, early sign-off and the floorplan check
+test: function place equiv early check_floorplan
+	@echo "test: 5 passed, 0 failed"
+
+# Every check, on the layout rebuilt from the committed files
+signoff: final
+	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_DIR)/full

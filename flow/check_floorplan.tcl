@@ -1,0 +1,374 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl
+# Floorplan and scan targets held against a layout
+# -----------------------------------------------------------------------------
+# openroad -exit check_floorplan.tcl, with LAYOUT_DEF naming a floorplan or a
+# placed DEF. Exits 1 on any miss. Chains are judged once cells are placed.
+
+source flow/settings.tcl
+source flow/scan.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+set block  [ord::get_db_block]
+set dbu    [expr {double([$block getDbUnitsPerMicron])}]
+set misses {}
+set checked {}
+
+proc miss {text} {
+    lappend ::misses $text
+}
+
+proc um {value} {
+    expr {$value / $::dbu}
+}
+
+proc overlaps {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+# -----------------------------------------------------------------------------
+# Outline and utilization
+# -----------------------------------------------------------------------------
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect - $aspect_goal) > 0.05} {
+    miss [format "core is %.1f x %.1f um, aspect %.2f, not %.2f" $core_width $core_height $aspect $aspect_goal]
+}
+
+# The starting figure is judged on the floorplan, with the flops already
+# swapped for scan flops and without taps, as the outline was derived.
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set placed 0
+set movable 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    incr movable
+    if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED}} { incr placed }
+    set cell_area [expr {$cell_area + $area}]
+}
+set is_placed [expr {$movable > 0 && $placed == $movable}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+lappend checked [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2)" \
+    [expr {100 * $utilization}] $cell_area $macro_area]
+if {!$is_placed && abs($utilization - $utilization_goal) > 0.02} {
+    miss [format "starting utilization %.1f %%, not %.0f %% within 2 points" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_goal}]]
+}
+
+# -----------------------------------------------------------------------------
+# Macros: count, orientation and keep-outs
+# -----------------------------------------------------------------------------
+# Pins face west (R0) on the tags, and each mirrored pair faces its channel:
+# even data columns and region copies are MY, odd ones R0.
+array set expected_count {fakeram_256x64 16 fakeram7_128x64 4 fakeram7_256x34 4}
+foreach master_name [array names expected_count] { set found($master_name) 0 }
+set keep_outs {}
+foreach inst $macros {
+    set master_name [[$inst getMaster] getName]
+    set name [$inst getName]
+    incr found($master_name)
+    set orient [$inst getOrient]
+    switch $master_name {
+        fakeram7_128x64 { set wanted R0 }
+        fakeram_256x64 {
+            regexp {column\D*(\d+)} $name -> index
+            set wanted [expr {$index % 2 ? "R0" : "MY"}]
+        }
+        fakeram7_256x34 {
+            regexp {copy\D*(\d+)} $name -> index
+            set wanted [expr {$index % 2 ? "R0" : "MY"}]
+        }
+        default { set wanted none }
+    }
+    if {$orient ne $wanted} { miss "macro $name is $orient, not $wanted" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { miss "macro $name is not fixed" }
+
+    set box [$inst getBBox]
+    lassign $macro_row_halo halo_x halo_y
+    set hx [expr {round($halo_x * $dbu) - 1}]
+    set hy [expr {round($halo_y * $dbu) - 1}]
+    lappend keep_outs [list $name [list [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] \
+                                        [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]]]
+}
+foreach master_name [array names expected_count] {
+    if {$found($master_name) != $expected_count($master_name)} {
+        miss "$found($master_name) instances of $master_name, not $expected_count($master_name)"
+    }
+}
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach keep_out $keep_outs {
+        if {[overlaps $row_box [lindex $keep_out 1]]} {
+            miss "row [$row getName] enters the keep-out of [lindex $keep_out 0]"
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    set cell_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach keep_out $keep_outs {
+        if {[overlaps $cell_box [lindex $keep_out 1]]} {
+            miss "cell [$inst getName] lies in the keep-out of [lindex $keep_out 0]"
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Pins: side by prefix and layer by side
+# -----------------------------------------------------------------------------
+set sides {
+    req_*        west
+    rsp_*        east
+    l2_*         north
+    ntc_in_*     north
+    ntc_out_*    south
+    reg_*        south
+    scan_*       south
+    clk          south
+    rst_n        south
+}
+array set side_layers [list west $pin_layers_horizontal east $pin_layers_horizontal \
+                            north $pin_layers_vertical south $pin_layers_vertical]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set wanted ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} { set wanted $side; break }
+    }
+    if {$wanted eq ""} { miss "port $name has no side"; continue }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} { miss "port $name has no pin"; continue }
+    foreach box [[lindex $bpins 0] getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set side [lindex [lsort -real -index 1 [list \
+            [list west  [expr {$x - [$die xMin]}]] [list east  [expr {[$die xMax] - $x}]] \
+            [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+        if {$side ne $wanted} { miss "port $name is on the $side edge, not the $wanted" }
+        if {$layer ni $side_layers($wanted)} { miss "port $name is on $layer, not on $side_layers($wanted)" }
+    }
+}
+
+# Line slices stand above their own column: bit b of the fill and store data
+# and mask byte b/8 of the store lie within the x span of column b/64.
+set column_span {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    regexp {column\D*(\d+)} [$inst getName] -> column
+    set box [$inst getBBox]
+    dict set column_span $column [list [$box xMin] [$box xMax]]
+}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^l2_(fill_data|req_data|req_mask)\[(\d+)\]$} [$bterm getName] -> bus bit]} continue
+    set column [expr {$bus eq "req_mask" ? $bit / 8 : $bit / 64}]
+    if {![dict exists $column_span $column]} continue
+    lassign [dict get $column_span $column] x1 x2
+    set reach [expr {round(($pair_channel / 2 + 0.5) * $dbu)}]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x < $x1 - $reach || $x > $x2 + $reach} {
+        miss "port [$bterm getName] is not above column $column"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Layers: signals on M1 to M7, grid on M8 and M9
+# -----------------------------------------------------------------------------
+set allowed {M1 M2 M3 M4 M5 M6 M7}
+foreach range [list $signal_layers $clock_layers] {
+    lassign [split $range -] low high
+    if {$low ni $allowed || $high ni $allowed} { miss "routing layers $range leave M1 to M7" }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach layer $grid_layers {
+        if {[$wire getLength] > 0 && [string first $layer [$wire getRawWireData]] >= 0} {
+            miss "signal net [$net getName] has wire on $layer"
+        }
+    }
+}
+
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} { miss "no $supply net"; continue }
+    set layers {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            dict incr layers [[$box getTechLayer] getName]
+        }
+    }
+    foreach layer $grid_layers {
+        if {![dict exists $layers $layer]} { miss "$supply has no straps on $layer" }
+    }
+    set pin_layers {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { lappend pin_layers [[$box getTechLayer] getName] }
+        }
+    }
+    if {[lindex $grid_layers end] ni $pin_layers} { miss "$supply has no pins on [lindex $grid_layers end]" }
+    lappend checked "$supply straps by layer: $layers"
+}
+
+# Every macro needs M5 straps of both supplies over it, down to its M4 pins.
+foreach inst $macros {
+    set box [$inst getBBox]
+    set macro_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach supply {VDD VSS} {
+        set reached 0
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+                if {[overlaps $macro_box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]]} {
+                    set reached 1
+                    break
+                }
+            }
+            if {$reached} break
+        }
+        if {!$reached} { miss "macro [$inst getName] has no $supply strap on M5" }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# From each scan_in port the chain is followed through buffers and inverters
+# to the SI pin of the next flop, and on from its QN, to scan_out.
+proc next_stops {net} {
+    set stops {}
+    set waiting [list $net]
+    set seen {}
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend stops [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend stops [list flop $inst]
+                continue
+            }
+            # Cells of one input and one output are buffers and inverters.
+            set inputs {}
+            set outputs {}
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal]} { lappend inputs $other }
+                if {[$other isOutputSignal]} { lappend outputs $other }
+            }
+            if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                lappend waiting [[lindex $outputs 0] getNet]
+            }
+        }
+    }
+    return $stops
+}
+
+if {$is_placed} {
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops [$inst getName] 0 }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match DFF* [[$inst getMaster] getName]]} { miss "flop [$inst getName] has no scan twin" }
+    }
+    set boxes {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set lengths {}
+    set crossings 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} { miss "scan_in\[$chain\] drives nothing"; continue }
+        set net [$port getNet]
+        set length 0
+        set last ""
+        while 1 {
+            set stops [next_stops $net]
+            if {[llength $stops] != 1} {
+                miss "chain $chain forks or ends after $length flops: [lmap s $stops {lindex $s 0}]"
+                break
+            }
+            lassign [lindex $stops 0] kind what
+            if {$kind eq "port"} {
+                if {$what ne "scan_out\[$chain\]"} { miss "chain $chain ends at $what" }
+                break
+            }
+            set name [$what getName]
+            if {![dict exists $flops $name] || [dict get $flops $name]} {
+                miss "chain $chain reaches $name twice or a flop of no chain"
+                break
+            }
+            dict set flops $name 1
+            incr length
+            set box [$what getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$last ne "" && [scan_blocked {*}$last $x $y $boxes]} {
+                incr crossings
+                if {$crossings <= 5} {
+                    lappend checked [format "chain %d crosses a macro from (%.1f %.1f) to (%.1f %.1f)" \
+                        $chain [um [lindex $last 0]] [um [lindex $last 1]] [um $x] [um $y]]
+                }
+            }
+            set last [list $x $y]
+            set net [[$what findITerm QN] getNet]
+            if {$net eq "NULL"} { miss "chain $chain stops at $name"; break }
+        }
+        lappend lengths $length
+    }
+    set unchained [llength [lmap {name used} $flops { if {$used} continue; set name }]]
+    if {$unchained} { miss "$unchained scan flops are in no chain" }
+    if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        miss "chain lengths $lengths differ by more than one flop"
+    }
+    if {$crossings} { miss "$crossings chain links have no route clear of the macros" }
+    lappend checked "chains: [llength $lengths] of [lsort -unique -integer $lengths] flops, $crossings macro crossings"
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+foreach line $checked { puts "check: $line" }
+foreach line $misses  { puts "MISS: $line" }
+if {[llength $misses]} {
+    puts "check_floorplan: [llength $misses] misses in $::env(LAYOUT_DEF)"
+    exit 1
+}
+puts "check_floorplan: all targets met in $::env(LAYOUT_DEF)"

@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------------------
+# flow.mk
+# Synthesis and layout stages with content stamps
+# -----------------------------------------------------------------------------
+# Each stage reruns when the content of its inputs changes, never on dates
+# alone. A stamp file holds their hash and is rewritten only when that hash
+# changes.
+
+FLOW_DIR   ?= build/flow
+RTL_FILES  ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+DESIGN      = brickwork_l1d
+FUNC_SDC    = constraints/func.sdc
+SDC_FILES   = $(wildcard constraints/*.sdc)
+
+LAYOUT_COMMON     = flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+PLACE_SCRIPTS     = flow/place.tcl flow/scan.tcl
+
+export FLOW_DIR
+
+# A stage that fails after saving leaves no database, so it runs again.
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan place cts route final equiv picture check_floorplan early FORCE
+
+synth:     $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+route:     $(FLOW_DIR)/5_route.odb
+final:     $(FLOW_DIR)/6_final.odb
+
+# $(call stamp,NAME,FILES,WORDS)
+define stamp
+	@mkdir -p $(FLOW_DIR)/logs
+	@{ echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $(2); } | sha256sum > $(FLOW_DIR)/$(1).sum.new
+	@if cmp -s $(FLOW_DIR)/$(1).sum.new $(FLOW_DIR)/$(1).sum; then rm $(FLOW_DIR)/$(1).sum.new; \
+	 else mv $(FLOW_DIR)/$(1).sum.new $(FLOW_DIR)/$(1).sum; echo "$(1): inputs changed"; fi
+endef
+
+# $(call run,NAME,COMMAND): logs the command and its run time
+define run
+	@echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"
+	@start=$$(date +%s); \
+	 if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
+	   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/times.txt; \
+	 else tail -30 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/synth.sum: FORCE
+	$(call stamp,synth,$(RTL_FILES) $(SDC_FILES) flow/settings.tcl tools/synth.tcl)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sum
+	@rm -rf $(FLOW_DIR)/synth && mkdir -p $(FLOW_DIR)/synth
+	$(call run,synth,$(SYNTHESIZE) $(FLOW_DIR)/synth $(FUNC_SDC) $(THREADS) $(RTL_FILES))
+	@cp $(FLOW_DIR)/synth/$(DESIGN).v $@
+
+# -----------------------------------------------------------------------------
+# Floorplan, macros, pins, grid and scan flops
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,floorplan,$< $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS),$(THREADS))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
+	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,place,$< $(LAYOUT_COMMON) $(PLACE_SCRIPTS),$(THREADS))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sum
+	$(call run,place,$(LAYOUT) flow/place.tcl)
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and ECO
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,cts,$< $(LAYOUT_COMMON) flow/cts.tcl,$(THREADS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
+	$(call run,cts,$(LAYOUT) flow/cts.tcl)
+
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,route,$< $(LAYOUT_COMMON) flow/route.tcl,$(THREADS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
+	$(call run,route,$(LAYOUT) flow/route.tcl)
+
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,final,$< $(LAYOUT_COMMON) flow/eco.tcl,$(THREADS))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
+	$(call run,final,$(LAYOUT) flow/eco.tcl)
+
+# -----------------------------------------------------------------------------
+# Checks and picture of the placed design
+# -----------------------------------------------------------------------------
+equiv: $(FLOW_DIR)/3_place.odb
+	$(call run,equiv,$(EQUIVALENCE) $(FLOW_DIR)/equiv $(FLOW_DIR)/3_place.v $(FLOW_DIR)/synth/stages $(THREADS) $(RTL_FILES))
+
+check_floorplan: $(FLOW_DIR)/3_place.odb
+	LAYOUT_DEF=$(FLOW_DIR)/2_floorplan.def openroad -exit -no_splash flow/check_floorplan.tcl
+	LAYOUT_DEF=$(FLOW_DIR)/3_place.def openroad -exit -no_splash flow/check_floorplan.tcl
+
+picture: $(FLOW_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/3_place.def IMAGE=$(FLOW_DIR)/$(DESIGN).png \
+	    openroad -exit -no_splash flow/picture.tcl
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def --out $(FLOW_DIR)/early

@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# picture.tcl
+# Layout picture of the placed design
+# -----------------------------------------------------------------------------
+# Run by openroad, which reads the DEF that the layout stages write.
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+
+# Display controls exist only inside the viewer, so the drawing runs there.
+proc draw_picture {} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Instances/*" visible false
+    save_image -resolution 0.25 $::env(IMAGE)
+}
+
+gui::show draw_picture false
