@@ -1,0 +1,31 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst
+.. Table of layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+====================
+Brickwork-L1D runs
+====================
+
+1 Runs
+======
+
+Every run that decided something is listed below, failed ones too. Times are
+in ps at the slow corner with the 5% derate and 27 ps of setup uncertainty.
+Before the clock tree the clock is ideal. Utilization counts cells, taps and
+macros over the core, as the floorplan check reports it. A dash marks a
+figure that the stage does not give or that was not kept.
+
+====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
+Run   RTL          Change                        Stage      WNS     TNS  Hold   Overflow  DRC  Area
+====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
+P1    44f7d3a      first full RTL, 16 entries    placement  +85.3   0    -0.2   -         -    53.4% of 42,516 um2
+P2    4dc5ca2      24 entries, 16-entry outline  placement  -       -    -      -         -    54.8% of 42,516 um2
+P3    4dc5ca2      outline derived at 24         placement  +97.2   0    -1.0   -         -    53.3% of 43,653 um2
+====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
+
+2 Records
+=========
+
+The records of the runs above are kept beside this table:
+``tracker_entries.rst`` (P1 to P3).
