@@ -13,6 +13,7 @@ JOBS          ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tests/tests.mk
 
 .PHONY: test function signoff
 
