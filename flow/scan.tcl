@@ -100,18 +100,43 @@ proc stitch_scan_chains {chains} {
     puts "scan: $count flops in $chains chains of $base to [expr {$base + ($extra ? 1 : 0)}]"
 }
 
+# The RTL ties each scan output low, and synthesis may buffer the tie. Once
+# the port has left it, that tie and its buffers drive nothing and are
+# removed, so that no dead driver keeps the port's net name.
+proc scan_remove_constant {net} {
+    while {$net ne "NULL" && [$net getBTerms] eq ""} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} {
+            break
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set next   "NULL"
+        if {[string match BUF* $master]} {
+            set next [[$inst findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+            break
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # The scan output leaves its tie cell for the chain's last QN.
 proc scan_drive_output {block port net} {
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1 && [[$iterm getNet] getBTerms] eq ""} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[$old getITerms] eq "" && [$old getBTerms] eq ""} { odb::dbNet_destroy $old }
+        scan_remove_constant $old
     }
     if {[$net getBTerms] ne ""} {
         # Two ports on one net cannot be written: give the port a buffer.

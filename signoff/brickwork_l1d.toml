@@ -76,3 +76,17 @@ input_ns  = [0.0, 0.455]
 output_ns = [0.0, 0.455]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
+
+# Inputs that the function never reads
+[[allow]]
+what   = "unread_input"
+names  = [
+    "req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]",
+    "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+    "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+    "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+    "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+    "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+    "reg_wdata[31]",
+]
+reason = "a request is a whole line, so the byte offset req_addr[5:0] is ignored, and the only writable register bit is CONTROL bit 0, so reg_wdata[31:1] is never stored"
