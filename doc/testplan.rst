@@ -103,7 +103,7 @@ Partial store                              ``req_ready`` low at the two edges af
                                            a column word covered in part
 L2 order                                   reads and stores leave in acceptance order, stores      6.2
                                            with their line, mask and data and id 0, reads with
-                                           the line of a load and a tracker entry below 16
+                                           the line of a load and a tracker entry below 24
 Joins                                      no second read for a line while an earlier entry of     4.2
                                            it could still take the load
 Credits                                    no request without a request credit, at most two fill   6.2, 6.3
@@ -113,8 +113,8 @@ Link                                       ``l2_link_req`` rises only after the 
                                            sampled low since reset, and stays high until reset
 Register port                              ``reg_ack`` exactly two edges after each take, and      9.1
                                            never otherwise
-Victim                                     a fill never evicts the line of a full set that was     6.4
-                                           used last (checked where the bench knows the set)
+Victim                                     a fill into a full set replaces the way that the        6.4
+                                           pseudo-LRU bits name (directed tests)
 Response time-out                          every accepted request is answered within 16,000        5
                                            cycles, and every run has a watchdog
 =========================================  ======================================================  =========
@@ -143,19 +143,20 @@ Run                                     Content
                                         followed by hits, reserved ops, stores that miss, notice
                                         to acquire gaps 0 to 8, a notice every cycle
 ``+test=misses``                        200 distinct misses, joins of three loads, tracker full
-                                        with fills held, the same lines missed again after their
+                                        with fills held, the tracker full of joined loads, the
+                                        same lines missed again after their
                                         entries retired, joined loads under a stream of hits, one
                                         request credit, credits exhausted then returned one at a
                                         time, a second load near the first fill's arrival, two
                                         fills to one empty set, eight lines through one set,
-                                        refills with complementary data, the line used last kept
-                                        by a fill in every set
+                                        refills with complementary data, the pseudo-LRU victim of
+                                        every set after each ending of a hit history
 ``+test=stores``                        every mask kind on present lines, stores that miss, load
                                         after store and store after load, a store against a
                                         pending fill swept from 6 cycles before to 10 after, a
                                         hit and a partial store to the victim swept around a fill
-                                        to its set in each way, a store behind a read waiting for
-                                        a credit
+                                        to its set in each way, a store while a fill answers six
+                                        joined loads, a store behind a read waiting for a credit
 ``+test=notices``                       recent-region filter, busy walk with a notice at walk
                                         cycle 40, 16 and 30 notices in a busy walk, table
                                         conflict, a notice of another region of one entry 0 to 3
@@ -164,11 +165,15 @@ Run                                     Content
                                         over four acquires and over the walk of a full cache,
                                         walks over a full cache with two ways of every set
                                         flagged at both epoch parities, notices of the closing
-                                        regions during a busy walk, region entry rewritten with
-                                        the complementary tag
+                                        regions during a busy walk at both parities, closing
+                                        notices still in the writer when the walk starts, region
+                                        entries one index bit apart with lines in every way, a
+                                        table conflict at every index, a region entry rewritten
+                                        with the complementary tag
 ``+test=acquires``                      24 acquires under one notice a cycle with loads between,
                                         8 acquires issued at once, a miss held across 2 and 70
-                                        acquires, acquires among slow misses
+                                        acquires, all tracker entries but one held across an
+                                        acquire, acquires among slow misses
 ``+test=reset``                         one-cycle reset with a register access pending, ten-cycle
                                         reset under one notice a cycle with register requests in
                                         it and an access right after it, resets while fills and
@@ -204,9 +209,10 @@ R3       reset with every tracker entry outstanding, old fills up    reset
 R4       store against a pending fill of its line, swept             stores
 R5       hit of the victim swept around the fill bubble, each way    stores
 R6       miss held across 2 and 70 acquires, the stale fill sent     acquires
-         last, a later load must send its own read
-R7       complementary refills and region tags, X and random macro   misses, notices,
-         contents                                                    random
+         last, a later load must send its own read, all tracker
+         entries but one held across an acquire
+R7       complementary refills and region tags, region entries one   misses, notices,
+         index bit apart, X and random macro contents                random
 R12      acquire time under one notice a cycle                       acquires
 S1       notice of another region of one entry 0 to 3 cycles         notices
          before the acquire
@@ -281,12 +287,6 @@ open.
   already recorded. It is not checked where the writer finds a conflict.
   ``LINES_INVALIDATED`` is not checked after a full invalidate.
 * Bits of ``CONTROL`` and ``STATUS`` that no field names are not checked.
-* The specification names no pseudo-LRU policy, so the bench only requires
-  that a fill into a full set never evicts the line used last.
-* Tests that aim at a given way (the victim sweeps and the walks over a full
-  cache) fill empty sets in order and expect the fills to take the ways in
-  that order. No check depends on it, and another order only moves the way
-  that a trial aims at.
 * The L2 model returns request credits from the edge after the block samples
   the acknowledge high.
 * The partial-store stall is required for every store with a column word
