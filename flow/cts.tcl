@@ -5,26 +5,25 @@
 
 set database $::env(FLOW_DIR)/3_place.odb
 source flow/setup.tcl
-source flow/clock_tree.tcl
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # The flow times shift and capture paths in one session: with scan_en free,
-# hold repair sees the chains that the shift mode checks at sign-off.
+# hold repair also sees the chains that the shift mode checks at sign-off.
 unset_case_analysis [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Macro clock pins off the tree
 # -----------------------------------------------------------------------------
-# The tree builder would put the 24 SRAMs on a macro tree of their own,
-# clocked well ahead of the registers. They are taken off and hung on the
-# register tree once it is built.
+# The tree builder would give the 24 SRAMs a tree of their own, clocked well
+# ahead of the registers. Their pins are taken off and hung on the register
+# tree once it is built.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm $macro_clock_pin]
+    set pin [$inst findITerm clk]
     lappend macro_clocks [list $inst [$pin getNet]]
     $pin disconnect
 }
@@ -32,34 +31,259 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
-# Clock wires are estimated on M5, where the trunks run, not at the
+# Clock wires are estimated on M5, where the trunks run, and not at the
 # platform's 51 ohm/um.
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -layer M5
+
+set clock_cell      BUFx12_ASAP7_75t_L
+set leaf_fanout     24
+set leaf_diameter   30
+set tree_options    [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
 
 clock_tree_synthesis \
-    -root_buf                     $clock_root_cell \
-    -buf_list                     $clock_tree_cells \
-    -sink_clustering_size         $clock_leaf_fanout \
-    -sink_clustering_max_diameter $clock_leaf_diameter \
+    -root_buf                     $clock_cell \
+    -buf_list                     $clock_cell \
+    -sink_clustering_size         $leaf_fanout \
+    -sink_clustering_max_diameter $leaf_diameter \
     -apply_ndr                    none \
-    {*}$clock_tree_options
+    {*}$tree_options
 
 # -----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # -----------------------------------------------------------------------------
-hang_macro_clocks $macro_clocks $macro_clock_lead
+# Each SRAM gets a buffer of its own, fed from the net of the ungated tree
+# within reach whose arrival, with the buffer, lies nearest the registers'
+# mean less a lead. The buffer keeps the SRAM's clock pin load off the trunk.
+# The lead is useful skew: it cuts the hold padding at the SRAM inputs (50 ps
+# at every corner) and gives the read paths time, while the write paths have
+# setup slack to spare.
+set macro_lead   30
+set macro_reach  40
+set macro_buffer BUFx12_ASAP7_75t_L
+set buffer_delay 35
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    return [expr {($early + $late) / 2}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Nets of the ungated tree, from the clock port through buffers alone
+set root_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend root_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+    }
+}
+
+# Mean register arrival, from each leaf buffer weighted by its flops
+set weighted 0.0
+set flops 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr count }
+    }
+    set driver [driver_of $net]
+    if {$count == 0 || $driver eq ""} continue
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {$arrival eq ""} continue
+    set weighted [expr {$weighted + $count * $arrival}]
+    incr flops $count
+}
+set mean [expr {$weighted / $flops}]
+set target [expr {$mean - $macro_lead}]
+puts [format "cts: registers' mean arrival %.1f ps, SRAM target %.1f ps" $mean $target]
+
+set dbu [$block getDbUnitsPerMicron]
+set candidates {}
+foreach net [lrange $root_nets 1 end] {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/Y]]
+    if {$arrival eq ""} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} { lappend points $x $y }
+    }
+    lappend candidates [list $net $points $arrival]
+}
+foreach entry $macro_clocks {
+    lassign $entry inst root_net
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] ok px py
+    set best ""
+    set best_cost inf
+    foreach candidate $candidates {
+        lassign $candidate net points arrival
+        set distance inf
+        foreach {x y} $points {
+            set distance [expr {min($distance, double(abs($x - $px) + abs($y - $py)) / $dbu)}]
+        }
+        set cost [expr {abs($arrival + $buffer_delay - $target) + ($distance > $macro_reach ? 10 * ($distance - $macro_reach) : 0)}]
+        if {$cost < $best_cost} {
+            set best [list $net $distance $arrival]
+            set best_cost $cost
+        }
+    }
+    lassign $best net distance arrival
+    $pin connect $net
+    set index [lsearch -exact $macro_clocks $entry]
+    insert_buffer -buffer_cell $macro_buffer -load_pins [list [$inst getName]/clk] \
+        -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+        -buffer_name macro_clock_$index -net_name macro_clock_net_$index
+    puts [format "cts: %-44s from %-28s %5.1f um, driver at %.1f ps" [$inst getName] [$net getName] $distance $arrival]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Scan order by clock leaf
+# -----------------------------------------------------------------------------
+# A shift link between flops of two leaf buffers carries their skew and the
+# derates of both branches, and nearly every shift hold miss is such a link.
+# Within each run of direct links, the flops are regrouped by leaf in the
+# order the chain first reaches each leaf. The run's ends stay, and a run
+# keeps its order if a new link would have to cross a macro.
+source flow/scan.tcl
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc flop_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc leaf_net {inst} {
+    [$inst findITerm CLK] getNet
+}
+
+# The flop whose SI the net drives directly, if exactly one does
+proc next_flop {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [$iterm getInst] }
+    }
+    expr {[llength $found] == 1 ? [lindex $found 0] : ""}
+}
+
+set links_before 0
+set links_after 0
+set kept 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    # Flops of the chain, cut into runs joined by direct QN to SI links
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set runs {}
+    set run {}
+    set guard 0
+    while {$net ne "NULL" && [incr guard] < 100000} {
+        set flop [next_flop $net]
+        if {$flop eq ""} {
+            # The link passes a buffer: follow the buffer and start a new run.
+            set next ""
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                    set next [[$inst findITerm Y] getNet]
+                }
+            }
+            if {$next eq "" || $next eq "NULL"} break
+            if {[llength $run]} { lappend runs $run }
+            set run {}
+            set net $next
+            continue
+        }
+        lappend run $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {[llength $run]} { lappend runs $run }
+
+    foreach run $runs {
+        for {set k 1} {$k < [llength $run]} {incr k} {
+            if {[leaf_net [lindex $run $k]] ne [leaf_net [lindex $run [expr {$k - 1}]]]} { incr links_before }
+        }
+        if {[llength $run] < 4} {
+            for {set k 1} {$k < [llength $run]} {incr k} {
+                if {[leaf_net [lindex $run $k]] ne [leaf_net [lindex $run [expr {$k - 1}]]]} { incr links_after }
+            }
+            continue
+        }
+
+        # Interior flops grouped by leaf, groups in order of first reach
+        set groups {}
+        foreach flop [lrange $run 1 end-1] {
+            dict lappend groups [leaf_net $flop] $flop
+        }
+        set order [list [lindex $run 0]]
+        dict for {leaf members} $groups { lappend order {*}$members }
+        lappend order [lindex $run end]
+
+        set clear 1
+        for {set k 1} {$k < [llength $order]} {incr k} {
+            if {[scan_blocked {*}[flop_centre [lindex $order [expr {$k - 1}]]] {*}[flop_centre [lindex $order $k]] $macro_boxes]} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} {
+            set order $run
+            incr kept
+        }
+        for {set k 1} {$k < [llength $order]} {incr k} {
+            set previous [lindex $order [expr {$k - 1}]]
+            set flop [lindex $order $k]
+            if {[leaf_net $flop] ne [leaf_net $previous]} { incr links_after }
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect [[$previous findITerm QN] getNet]
+        }
+    }
+}
+puts "cts: shift links between leaves $links_before before, $links_after after; $kept runs kept their order"
 
 # -----------------------------------------------------------------------------
 # Non-default rule on the trunk
 # -----------------------------------------------------------------------------
-# Nets between tree buffers get double width and spacing; leaf nets keep the
-# default rule, since their pin access is tight beside the flops.
+# Nets between tree buffers get double width and spacing. Leaf nets keep the
+# default rule, because pin access beside the flops is tight.
 create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets [clock_trunk_nets]
-foreach net $trunk_nets {
+set trunk_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads]} continue
+    set trunk 1
+    foreach iterm $loads {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set trunk 0; break }
+    }
+    if {!$trunk} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
 }
-puts "cts: [llength $trunk_nets] trunk nets on clock_trunk"
+puts "cts: $trunk_count trunk nets on clock_trunk"
 
 # -----------------------------------------------------------------------------
 # Constraints behind the tree
@@ -72,24 +296,51 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
-# Reset and scan enable trees
-# -----------------------------------------------------------------------------
-buffer_high_fanout rst_n    $control_tree_cell $control_tree_fanout
-buffer_high_fanout scan_en  $control_tree_cell $control_tree_fanout
-
-# -----------------------------------------------------------------------------
-# Repair and legalize
+# Repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
+# Hold ends by kind, before repair
 set reports $flow_dir/reports
 file mkdir $reports
-report_hold_ends $reports/cts_hold_ends.rpt
+set kinds [dict create macro 0 scan_in 0 data 0 port 0]
+set worst [dict create macro 0 scan_in 0 data 0 port 0]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set end [get_property $path endpoint]
+    set name [get_full_name $end]
+    if {[llength [get_ports -quiet $name]]} {
+        set kind port
+    } elseif {[string match *.macro/* $name]} {
+        set kind macro
+    } elseif {[string match */SI $name]} {
+        set kind scan_in
+    } else {
+        set kind data
+    }
+    dict incr kinds $kind
+    dict set worst $kind [expr {min([dict get $worst $kind], [get_property $path slack])}]
+}
+set report [open $reports/cts_hold_ends.rpt w]
+puts $report [format "%-10s %8s %10s" kind ends "worst ps"]
+foreach kind [dict keys $kinds] {
+    puts $report [format "%-10s %8d %10.1f" $kind [dict get $kinds $kind] [dict get $worst $kind]]
+}
+close $report
+puts "cts: hold ends before repair $kinds"
 
+# The kit's delay cells are barred with the other weak cells; hold repair
+# may use them, as one takes the place of several buffers on a scan link.
+set hold_margin 5
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+
+# -----------------------------------------------------------------------------
+# Legalize
+# -----------------------------------------------------------------------------
 detailed_placement
 check_placement
 
@@ -107,7 +358,6 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-puts "cts: [count_hold_cells] hold cells"
 
 write_db  $flow_dir/4_cts.odb
 write_def $flow_dir/4_cts.def

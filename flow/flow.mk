@@ -21,14 +21,14 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final equiv picture check_floorplan early FORCE
+.PHONY: synth floorplan place cts route final equiv picture check_floorplan early clock_report FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 route:     $(FLOW_DIR)/5_route.odb
-final:     $(FLOW_DIR)/6_final.odb
+final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/$(DESIGN)_final.png
 
 # $(call stamp,NAME,FILES,WORDS)
 define stamp
@@ -80,7 +80,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sum
 # Clock tree, routing and ECO
 # -----------------------------------------------------------------------------
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,cts,$< $(LAYOUT_COMMON) flow/cts.tcl,$(THREADS))
+	$(call stamp,cts,$< $(LAYOUT_COMMON) flow/cts.tcl flow/scan.tcl,$(THREADS) $(CTS_TOOL_ARGS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
 	$(call run,cts,$(LAYOUT) flow/cts.tcl)
@@ -96,6 +96,30 @@ $(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_route.odb FORCE
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
 	$(call run,final,$(LAYOUT) flow/eco.tcl)
+
+# -----------------------------------------------------------------------------
+# GDS, picture and clock report of the final design
+# -----------------------------------------------------------------------------
+PLATFORM   ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LAYERS  = $(PLATFORM)/KLayout/asap7.lyt
+TECH_LEF    = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS   = $(foreach flavour,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEFS  = $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x34,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS    = $(foreach flavour,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py $@ $(FLOW_DIR)/6_final.def $(GDS_LAYERS) \
+	    $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(CELL_GDS))
+
+$(FLOW_DIR)/$(DESIGN)_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/6_final.def IMAGE=$@ \
+	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
+
+# The report fails on a port register off the mean arrival; it keeps the
+# database, so it is a check of its own rather than part of the stage.
+clock_report: $(FLOW_DIR)/6_final.odb
+	$(LAYOUT) flow/clock_report.tcl
 
 # -----------------------------------------------------------------------------
 # Checks and picture of the placed design
