@@ -26,6 +26,8 @@ function:
 test: function place equiv early check_floorplan
 	@echo "test: 5 passed, 0 failed"
 
-# Every check, on the layout rebuilt from the committed files
+# Every check, on the layout rebuilt from the committed files, then the
+# project's own checks of what the sign-off command does not measure
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_DIR)/full
+	$(MAKE) check_floorplan clock_report scan-shift reset-x netlist-latency

@@ -22,10 +22,17 @@ Run   RTL          Change                        Stage      WNS     TNS  Hold   
 P1    44f7d3a      first full RTL, 16 entries    placement  +85.3   0    -0.2   -         -    53.4% of 42,516 um2
 P2    4dc5ca2      24 entries, 16-entry outline  placement  -       -    -      -         -    54.8% of 42,516 um2
 P3    4dc5ca2      outline derived at 24         placement  +97.2   0    -1.0   -         -    53.3% of 43,653 um2
+F1    4dc5ca2      designed tree, first route    routed     +62.1   0    +1.2   0         -    -
+F3    1f89568      scan reordered by leaf        sign-off   +60.7   0    +3.1   0         440  -
+F4    4f8d6bf      newer RTL                     routed     +49.6   0    +2.0   0         -    56% of 43,653 um2
+F5    189bfd3      current RTL                   routed     +60.3   0    +4.2   0         -    -
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records
 =========
 
 The records of the runs above are kept beside this table:
-``tracker_entries.rst`` (P1 to P3).
+``tracker_entries.rst`` (P1 to P3) and ``first_signoff.rst`` (F1 to F5).
+From F1 on, WNS and hold are sign-off's at SS and FF with extracted
+parasitics, overflow is global routing's, and DRC counts the deck's markers
+in the checked windows (the router's own checker found none).

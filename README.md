@@ -17,10 +17,10 @@ write notices pass north to south in exactly 3 cycles.
 
 The picture is the placed layout of run P3, drawn by `flow/picture.tcl`.
 
-**The block is not signed off.** It is placed on its designed floorplan
-with timing met before the clock tree; the clock tree, routing, GDS and a
-whole sign-off run are the next work, and the open items stand in
-`signoff/pending`.
+**The block is not signed off.** It is routed to a GDS on its designed
+floorplan and meets timing at sign-off in both modes, but the whole sign-off
+run still fails the DRC deck on the power grid's via stacks, and its clock
+check did not finish. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,31 +28,41 @@ Each figure names the run that made it; runs are described in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Load-hit bandwidth | at least 70.0 GB/s | 70.41 GB/s | bench, workload run, commit 4dc5ca2 |
-| Hit latency | at most 8 cycles | 8 | bench, every run |
-| Notice to acquire visibility | at most 6 cycles | 0 | bench, latency run |
-| Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run |
-| Acquire completion | at most 140 cycles | 137 | bench, acquires and notices runs |
+| Load-hit bandwidth | at least 70.0 GB/s | 70.41 GB/s | bench, workload run, RTL and final netlist |
+| Hit latency | at most 8 cycles | 8 | bench, every run, RTL and final netlist |
+| Notice to acquire visibility | at most 6 cycles | 0 | bench, latency run, RTL and final netlist |
+| Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run, RTL and final netlist |
+| Acquire completion | at most 140 cycles | 137 | bench, RTL and final netlist |
 | Standard cells | about 48,000 (limit 96,000) | 46,303 synthesized | run P3 |
 | Outline | 1.8:1 at 52% at start | 280.206 x 155.79 um core, 52.0% | run P3, floorplan check |
-| Setup at 909 ps, slow corner | no negative slack | +97.2 ps placed, ideal clock | run P3 (not signed off) |
-| SLVT share | at most 28% of cells | 4.0% synthesized | run P3 |
-| Static IR drop | at most 3% per rail | not yet measured by sign-off | open |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off function checks |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30, 12 of 20 | sign-off function checks, open |
-| Routing, DRC, LVS, antennas | clean | not yet run | open |
+| Setup, 909 ps at SS | no negative slack | +60.3 ps | sign-off slack, layout F5 |
+| Hold at FF | no negative slack | +4.2 ps | sign-off slack, layout F5 |
+| Scan shift at 10 ns | no negative slack | met in setup and hold | sign-off slack, layout F5 |
+| SLVT share | at most 28% of cells | 1.4% | layout F4 |
+| Static IR drop | at most 3% per rail | 0.79% VDD, 0.75% VSS | sign-off ir, layout F3 |
+| Power on the workload | recorded | about 98 mW (estimate, macro powers assumed) | sign-off power, layout F3 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | sign-off mutants |
+| Routing | no open, short or marker | clean | sign-off routing, layout F3 |
+| LVS | clean | clean | sign-off lvs, layout F3 |
+| DRC | no class beyond a stock block's | 396 M6.W.2 and 44 V7.M7.EN.1 markers on the grid | sign-off drc, layout F3, open |
+| Port-register skew | within 45.5 ps of the mean | 26.7 ps worst | clock report, layout F5 (sign-off check open) |
 
 ## Status
 
 Done: the specification (`doc/interface.rst`, `doc/plan.rst`), the protocol
 models (`doc/models.rst`, `make model`), the full RTL with 24 tracker
 entries, the self-checking testbench with its reference model, constraints
-for the `func` and `shift` modes, and the flow through placement with scan
-chains stitched by location.
+for the `func` and `shift` modes, and the flow to a routed GDS with a
+designed clock tree and scan chains stitched by location. The project's own
+checks (`make scan-shift`, `make reset-x`, `make netlist-latency`, the
+floorplan check and the clock report) pass on the routed netlist.
 
-Open: the mutant score, the clock tree, routing, GDS, the whole sign-off
-run in both modes, the project's own scripts for scan shift, four-state
-reset and final-netlist latencies, and the bus plan's routed slacks.
+Open: the grid's DRC markers, the clock check of a whole sign-off run, the
+bus plan's routed slacks, and RTL freeze, which is not declared yet. An
+earlier form of the acquires run hung on the gate-level netlists but not on
+the RTL; that run was rewritten and passes everywhere, and the cause of the
+difference has not been found.
 
 ## Use
 
@@ -60,6 +70,8 @@ reset and final-netlist latencies, and the bus plan's routed slacks.
 |---|---|
 | `make test` | the checks that CI runs: function checks of the sign-off command (bench, coverage, mutants), the flow through global placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan check |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
+| `make final` | clock tree, routing, final stage and GDS |
+| `make scan-shift reset-x netlist-latency` | the project's own scan, reset and latency checks on the final netlist |
 | `make model` | the two protocol models (needs Debian's `rumur`, outside CI) |
 | `make signoff` | the layout to the final stage and a whole sign-off run |
 
