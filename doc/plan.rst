@@ -201,8 +201,9 @@ bubble's edge 1 and its data at the bubble's edge 3, so each request in
 flight sees the line's tag and data change at the same pipeline position. A
 fill is held back while a partial store to the same set has been accepted
 and has not yet written its merged word, and never shares a bubble with a
-partial store's write. Fill responses pass from the fill buffer to the
-crossbar input register without reading the macros.
+partial store's write. Fill responses take the bubble's data stage and pass
+from the fill buffer through the column read registers of the pair channels,
+so that no second 512-bit bus crosses the array.
 
 5 Notice path
 =============
@@ -574,8 +575,8 @@ store data and mask    576    0 request band, 1 east side of the  1 to 2, about 
 fill data              512    fill buffer slice under its pins,   about 90 um      M5, M7          north band,
                               channel write multiplexer at the                                     pair channels
                               bubble's edge 3
-fill response          512    fill buffer slice, crossbar input   about 190 um     M4, M6          north band
-                              register
+fill response          512    fill buffer slice, column read      about 90 um      M5, M7          north band,
+                              register at the bubble's edge 4                                      pair channels
 read data              512    4 pair channel, 5 and 6 east band,  4 to 5, about    M6 over the     pair channels
                               7 east edge                         170 um           array
 lane selects and       74     1 to 5 along the hit path           about 60 um      M6              request band,
