@@ -69,9 +69,10 @@ drc          grid via stacks from M5 to M8 leave narrow  open, in the pending li
              M6 and M7 pads at each M8 crossing
 gatesim      the acquires run hung on both netlists      the run was rewritten to the
              while the RTL passed, in a case that held   specification (a full tracker also
-             every tracker entry across an acquire       blocks acquires); gatesim passes
-                                                         20 of 20 on layout F5, the cause of
-                                                         the netlist-only hang is not found
+             every tracker entry across an acquire       blocks acquires); on layout F5
+                                                         gatesim passes 20 of 20, and the
+                                                         old form of the run passes too;
+                                                         the cause on F3 was not isolated
 clocks       the port-register audit had not finished    stopped after 66 minutes, open
              after 66 minutes                            in the pending list
 ===========  ==========================================  ===================================

@@ -60,9 +60,9 @@ floorplan check and the clock report) pass on the routed netlist.
 
 Open: the grid's DRC markers, the clock check of a whole sign-off run, the
 bus plan's routed slacks, and RTL freeze, which is not declared yet. An
-earlier form of the acquires run hung on the gate-level netlists but not on
-the RTL; that run was rewritten and passes everywhere, and the cause of the
-difference has not been found.
+earlier form of the acquires run hung on the gate-level netlists of layout F3
+but not on the RTL. It passes on the netlists of layout F5, as does its
+rewritten form, and the cause on F3 was not isolated.
 
 ## Use
 
