@@ -180,8 +180,8 @@ regions and are filled fresh, since stale fills belong to the message model.
 Request control is only its ready register and the completion launch two
 edges after it samples ``acquire_done``. Reset, the forward path and the
 event counters are not modelled. The request pipeline is left out: the fill
-bubble against a partial store (decision D5) and the store's window for
-closing a tracker entry (D8) are covered by testbench cases in section 5 and
+bubble against a partial store (interface specification, 6.4) and the
+store's window for closing a tracker entry (4.3) are covered by testbench cases in section 5 and
 by the message model at the level of messages, not by the cycle model.
 
 3 Runs
@@ -217,7 +217,7 @@ M1    The link went up one edge after the       The link is up from the edge
       the credit pulses that follow the         high, and a credit sampled at
       acknowledge at once were dropped and the  that edge counts.
       credit count fell short for ever.
-M2    The handshake of decision D3 holds only   Fills, request credits and
+M2    The link handshake (specification 6.1)    Fills, request credits and
       if no fill or credit of the old link      ``l2_link_ack`` reach the block
       reaches the block after the new           in the order the L2 sends them.
       acknowledge.                              The L2 side sends none of the
@@ -248,7 +248,7 @@ P3    A notice written on the acceptance edge   A write or a compare result
       closing epoch.                            stamp, judged against the epoch
                                                 after the edge.
 P4    A current notice of another region that   The notice waits at the head
-      replaced a closing-only entry during the  (D6 confirmed). The writer
+      replaced a closing-only entry during the  (specification 7.2). The writer
       walk hid that entry's lines from the      holds the head for the two
       walk.                                     cycles of its compare because
                                                 the result changes the flags.
@@ -267,13 +267,13 @@ P6    (decided) A conflict of a closing notice  A full invalidate waits until
                                                 clears the closing flags.
 ====  ========================================  ===============================
 
-Mutants of the models confirm the other rules of the decisions. Without the
-stale mark (D8) a fill from before an acquire allocates old data, and without
+Mutants of the models confirm the other rules. Without the stale mark
+(specification 8.1) a fill from before an acquire allocates old data, and without
 the closed mark a load hit misses an earlier store. A block that raises
-``l2_link_req`` before it has seen the acknowledge low (D3) takes a
+``l2_link_req`` before it has seen the acknowledge low (6.1) takes a
 credit and a fill of the old link. A closing conflict that sets the flag for
-the next acquire instead of the one already accepted (D6), and a wait W that
-drops the buffer without setting the flag (D7), both leave stale lines.
+the next acquire instead of the one already accepted (7.2), and a wait that
+drops the buffer without setting the flag (8.1), both leave stale lines.
 
 5 Testbench cases
 =================

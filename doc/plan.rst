@@ -448,21 +448,21 @@ and column read registers. Pairs stand back to back with a narrow gap.
 The planned starting positions, measured from the core's south-west corner,
 are listed below.
 
-==============  =============  ==============  ==========================================
-Region          x (um)         y (um)          Content
-==============  =============  ==============  ==========================================
-request band    0 to 30        0 to 155.8      request register, hazard control, walk
-                                               index register, notice forward
-tag column      30 to 46.7     13 to 102.6     four ways, 1.08 um apart
-region copies   13.4 to 63.3   106.9 to 148.9  two pairs facing 6 um channels
-data array      51.0 to 239.3  13 to 98.0      four pairs of 45.44 um with 12 um
-                                               channels, 2.16 um back gaps
-north band      63.3 to 280.2  98 to 155.8     L2 port, request queue, fill buffer and
-                                               tracker, sliced by column
-east band       239.3 to 280.2 0 to 155.8      crossbar, ``rsp_`` register
-south band      0 to 280.2     0 to 13         reset register, register port, notice
-                                               forward
-==============  =============  ==============  ==========================================
+==============  ===============  ==============  ==========================================
+Region          x (um)           y (um)          Content
+==============  ===============  ==============  ==========================================
+request band    0 to 30          0 to 155.8      request register, hazard control, walk
+                                                 index register, notice forward
+tag column      30 to 46.7       13 to 102.6     four ways, 1.08 um apart
+region copies   13.4 to 63.3     106.9 to 148.9  two pairs facing 6 um channels
+data array      51.0 to 239.3    13 to 98.0      four pairs of 45.44 um with 12 um
+                                                 channels, 2.16 um back gaps
+north band      63.3 to 280.2    98 to 155.8     L2 port, request queue, fill buffer and
+                                                 tracker, sliced by column
+east band       239.3 to 280.2   0 to 155.8      crossbar, ``rsp_`` register
+south band      0 to 280.2       0 to 13         reset register, register port, notice
+                                                 forward
+==============  ===============  ==============  ==========================================
 
 The array spans 188.2 um, of which 133.8 um is macro width. The east band of
 about 42 um holds the two 512-bit crossbar registers, the ``rsp_`` register

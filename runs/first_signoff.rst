@@ -3,9 +3,9 @@
 .. First routed layouts and whole sign-off run
 .. ----------------------------------------------------------------------------
 
-==============================================
+================================================
 Runs F1 to F5: first routed layouts and sign-off
-==============================================
+================================================
 
 1 Clock tree and hold
 =====================

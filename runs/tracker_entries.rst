@@ -3,9 +3,9 @@
 .. First synthesis, tracker size and outline
 .. ----------------------------------------------------------------------------
 
-======================================
+=======================================
 Runs P1 to P3: tracker size and outline
-======================================
+=======================================
 
 1 Cell count
 ============
@@ -60,15 +60,15 @@ Run P3 meets 909 ps at the slow corner with an ideal clock, 97.2 ps of worst
 slack and no failing endpoint, well inside the placement target of -45 ps.
 The closest paths by unit are listed below.
 
-==========================  ====================  ====  ==========
-Start                       End                   Ends  Worst (ps)
-==========================  ====================  ====  ==========
-``u_register_port``         ``u_register_port``   33    97.2
-port ``l2_link_ack``        ``u_l2_port``         6     114.9
-``u_tag_array``             ``u_acquire_walk``    4     115.6
-port ``req_mask``           ``u_request_control`` 1     121.4
-``u_notice_unit``           ``u_notice_unit``     9     126.8
-==========================  ====================  ====  ==========
+==========================  =======================  ====  ==========
+Start                       End                      Ends  Worst (ps)
+==========================  =======================  ====  ==========
+``u_register_port``         ``u_register_port``      33    97.2
+port ``l2_link_ack``        ``u_l2_port``            6     114.9
+``u_tag_array``             ``u_acquire_walk``       4     115.6
+port ``req_mask``           ``u_request_control``    1     121.4
+``u_notice_unit``           ``u_notice_unit``        9     126.8
+==========================  =======================  ====  ==========
 
 The worst path is the carry of a 32-bit event counter, in SLVT cells. No RTL
 change was needed for placement. The placed netlist was proved equal to the
