@@ -111,6 +111,8 @@ array set macro_power {
 array set strap {
     M5,width        0.12    M5,spacing        0.072   M5,pitch        5.4    M5,offset        0.3
     macro_M5,pitch  2.7     macro_M5,offset   1.0
+    M6,width        0.288   M6,spacing        5.112   M6,pitch        10.8   M6,offset        2.656
+    M7,width        0.288   M7,spacing        5.112   M7,pitch        10.8   M7,offset        2.656
     M8,width        1.6     M8,spacing        3.8     M8,pitch        10.8   M8,offset        2.0
     M9,width        1.6     M9,spacing        3.8     M9,pitch        10.8   M9,offset        2.0
 }
