@@ -29,6 +29,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # -----------------------------------------------------------------------------
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# The port budgets' mean arrival is taken when the SDC is read, so it is read
+# again once the tree's wires have parasitics. Read with none, the mean came
+# out 12 ps late at FF and hid hold misses on the request inputs.
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
