@@ -9,6 +9,7 @@ SHELL         := /bin/bash
 CONFIG        := signoff/brickwork_l1d.toml
 SIGNOFF_DIR   := build/signoff
 JOBS          ?= 8
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -27,7 +28,8 @@ test: function place equiv early check_floorplan
 	@echo "test: 5 passed, 0 failed"
 
 # Every check, on the layout rebuilt from the committed files, then the
-# project's own checks of what the sign-off command does not measure
+# project's own checks of what the sign-off command does not measure.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final
-	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) check_floorplan clock_report scan-shift reset-x netlist-latency
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
+	$(MAKE) check_floorplan clock_report bus_report layer_use scan-shift reset-x netlist-latency

@@ -506,27 +506,43 @@ which block M1 to M4, M6 is the only east-west layer. The two bank rows span
 east-west cut crosses the array with about 620 signals. At any cut the store
 slices for the columns east of it and the read slices from the columns west of
 it add up to the 512 data bits, and the lane selects, ids, masks and the bank
-address make up the rest. M6 use over the array is therefore about 50%.
-East-west buses use M4 and M6 in the channels and bands, and north-south
-slices use M5 and M7.
+address make up the rest. M6 use over the array is therefore about 50% at most. The grid's M6 straps
+(section 9.5) cover 5.5% of the area over the data macros and take about 7%
+of its M6 tracks. East-west buses use M4 and M6 in the channels and bands,
+and north-south slices use M5 and M7.
+
+The routed use over the sixteen data macros' outlines, measured by
+``flow/layer_use.py`` on the final DEF of run F7, is 15.6% of the M6 tracks,
+3.6% of M7 and 7.2% of M5, well below the estimate: the store slices and the
+read slices mostly cross at the north and south edges of the array and in the
+pair channels instead of over the macros.
 
 9.5 Power grid
 --------------
 
 The grid is carried by M8 and M9 and fed at the block's supply pins on M9.
 M5 straps join the standard cells' M1 and M2 rails and the macros' horizontal
-M4 supply stripes to the M8 straps by via stacks, which take only landing pads
-on M6 and M7, so those layers stay free for the buses. The straps are listed
-below.
+M4 supply stripes. A narrow M6 strap under each M8 strap and a narrow M7
+strap under each M9 strap carry the current between M5 and M8. A bare via
+stack from M5 to M8, as first built, left M6 and M7 pads as tall as the M8
+strap, which breaks the deck's maximum M6 width of 640 nm and its V7
+enclosure (run F5 in the run record). The M6 and M7 straps are 0.288 um wide,
+an odd multiple of the minimum width as the deck asks, and take about 7% of
+each layer's tracks, so most of M6 and M7 stays free for the buses. The
+straps are listed below.
 
 =====  =================  ========  ============================================
 Layer  Width (um)         Pitch     Serves
                                     (um)
 =====  =================  ========  ============================================
 M1/M2  0.018, follow-pin  row       standard-cell rails
-M5     0.12 a strap       5.4       rails to M8, about 6% of M5 tracks
+M5     0.12 a strap       5.4       rails to M6, about 6% of M5 tracks
 M5     0.12 a strap       2.7       over each macro, to its M4 stripes, about
                                     12% of M5 tracks
+M6     0.288 a strap      10.8      under each M8 strap, M5 to M7, about 7% of
+                                    M6 tracks
+M7     0.288 a strap      10.8      under each M9 strap, M6 to M8, about 7% of
+                                    M7 tracks
 M8     1.6 a strap        10.8      horizontal grid
 M9     1.6 a strap        10.8      vertical grid and supply pins
 =====  =================  ========  ============================================
@@ -562,8 +578,7 @@ the typical corner with the workload's power.
 Every bus longer than 100 um has the stations, layers and repeaters listed
 below. A station is a pipeline register that the architecture already has,
 and no bus gains a stage. Lengths are planned from the floorplan in section
-9.2. The routed worst slack of each stage will be entered from the first
-routed run.
+9.2, and the routed worst slack of each stage is listed in section 10.1.
 
 =====================  =====  ==================================  ===============  ==============  ==============
 Bus                    Bits   Stations (edge or register, place)  Longest hop      Layers          Repeaters
@@ -595,6 +610,51 @@ station between edge 2 and edge 3, because the way is known only at edge 2
 and the bank is read at edge 3. It must cross the array in one cycle within 832 ps before derate, with its
 fan-out to sixteen macros buffered in the four channels. The read-data hop
 from edge 4 to edge 5 is the longest wide hop and has 882 ps before derate.
+
+10.1 Routed slack by stage
+--------------------------
+
+The worst slack of each stage on the final layout of run F7 is listed
+below, as ``make bus_report`` (``flow/bus_report.tcl``) reports it from the
+flow's own extraction: setup at SS and hold at FF, in the ``func`` mode,
+with the derates and uncertainties of the constraints. A stage runs from the
+registers, macro pins or ports of its first station to those of the next.
+The bank address and the region copies' address are timed from every start
+that reaches the macro pins. Sign-off's worst slack on the same layout is
++62.8 ps for setup and +8.5 ps for hold, so none of these stages is the
+block's worst path.
+
+=============================  =======================================  ======  =========  ========
+Bus                            Stage                                    Ends    Setup      Hold
+                                                                                (ps)       (ps)
+=============================  =======================================  ======  =========  ========
+store data and mask            port to request register                 576     +135.1     +31.6
+store data and mask            request register to station              576     +509.5     +15.7
+store data and mask            station to pair channel                  576     +652.6     +17.5
+store data and mask            pair channel to macros                   1,024   +295.3     +18.2
+fill data                      fill slot to macros                      1,024   +464.2     +13.6
+fill response                  fill slot to column read register        512     +628.5     +17.4
+read data                      macros to column read register           512     +488.6     +150.9
+read data                      column read register to crossbar input   513     +488.4     +16.1
+read data                      crossbar input to crossbar output        513     +235.4     +15.7
+read data                      crossbar output to response register     512     +694.0     +12.0
+read data                      response register to port                512     +329.9     +20.3
+lane selects and response tag  request register to crossbar             128     +614.7     +16.7
+L2 request                     queue to port                            626     +217.6     +5.5
+bank address and enables       to the data macros                       1,056   +164.7     +13.6
+walk indices                   tag macros to walk                       570     +113.0     +156.2
+walk indices                   to the region copies                     32      +341.5     +19.6
+notice forward                 port to first register                   37      +123.5     +28.2
+notice forward                 first to second register                 37      +542.0     +29.0
+notice forward                 second to third register                 37      +746.0     +13.3
+notice forward                 third register to port                   37      +223.3     +17.0
+=============================  =======================================  ======  =========  ========
+
+Every stage meets setup and hold. The narrowest are the tag macros' read
+into the walk (+113.0 ps) and the store data from the ports (+135.1 ps,
+most of which the port budget takes). The bank address crosses the array in
+one cycle with +164.7 ps. The repeaters are those that the flow's repair
+placed, and their places were not compared with the plan's.
 
 11 Verification and sign-off
 ============================

@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final equiv picture check_floorplan early clock_report FORCE
+.PHONY: synth floorplan place cts route final equiv picture check_floorplan early clock_report bus_report layer_use FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -120,6 +120,15 @@ $(FLOW_DIR)/$(DESIGN)_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 # database, so it is a check of its own rather than part of the stage.
 clock_report: $(FLOW_DIR)/6_final.odb
 	$(LAYOUT) flow/clock_report.tcl
+
+# Routed worst slack of each bus stage of the bus plan
+bus_report: $(FLOW_DIR)/6_final.odb
+	$(LAYOUT) flow/bus_report.tcl
+
+# Routed track use over the data macros, held to the plan's M6 estimate
+layer_use: $(FLOW_DIR)/6_final.odb
+	python3 flow/layer_use.py $(FLOW_DIR)/6_final.def --tech $(TECH_LEF) \
+	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --max M6 50 | tee $(FLOW_DIR)/reports/layer_use.rpt
 
 # -----------------------------------------------------------------------------
 # Checks and picture of the placed design
