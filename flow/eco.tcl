@@ -120,6 +120,21 @@ foreach row [$block getRows] {
 puts "final: $fill_count fill cells, $empty_rows of [llength [$block getRows]] rows without fill"
 if {$empty_rows} { error "$empty_rows rows hold no fill" }
 
+# SLVT share of the logic cells, hold and clock cells included
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set share [expr {double($slvt) / $cells}]
+puts [format "final: %d cells, %d SLVT (%.1f %%)" $cells $slvt [expr {100 * $share}]]
+if {$share > $slvt_share_max} {
+    error [format "SLVT share %.1f %% is over %.0f %%" [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
+}
+
 # -----------------------------------------------------------------------------
 # Save
 # -----------------------------------------------------------------------------
