@@ -113,7 +113,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	    $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(CELL_GDS))
 
 $(FLOW_DIR)/$(DESIGN)_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/6_final.def IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/6_final.def IMAGE=$@ PICTURE_LAYERS="M4 M5 M6 M7" \
 	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
 
 # The report fails on a port register off the mean arrival; it keeps the

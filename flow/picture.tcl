@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # picture.tcl
-# Layout picture of the placed design
+# Layout picture of a placed or routed design
 # -----------------------------------------------------------------------------
 # Run by openroad, which reads the DEF that the layout stages write.
 
@@ -22,6 +22,15 @@ proc draw_picture {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
+
+    # A routed picture leaves out the grid and the fill, which hide the cells.
+    if {[info exists ::env(PICTURE_LAYERS)]} {
+        gui::set_display_controls "Layers/*" visible false
+        foreach layer $::env(PICTURE_LAYERS) {
+            gui::set_display_controls "Layers/$layer" visible true
+        }
+        gui::set_display_controls "Instances/Physical/*" visible false
+    }
     save_image -resolution 0.25 $::env(IMAGE)
 }
 
