@@ -701,4 +701,7 @@ four-state reset check                 final netlist                     no unkn
                                                                          output
 latencies and bandwidth                final netlist                     section
                                                                          11.1
+routed slack of each bus stage         routed block                      no negative
+                                                                         slack
+routed M6 use over the data macros     routed block                      <= 50%
 =====================================  ================================  ==========

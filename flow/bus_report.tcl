@@ -5,8 +5,8 @@
 # Reads the final database and its extracted parasitics and prints, for each
 # stage of each bus in the bus plan, the worst setup slack at the slow corner
 # and the worst hold slack at the fast corner, with the number of endpoints.
-# A stage whose start or end set is empty, or that has no timed path, is an
-# error: the script then exits with 1, since its table would be wrong.
+# A stage whose start or end set is empty, that has no timed path or that
+# misses setup or hold is an error, and the script then exits with 1.
 # BUS_REPORT names the output table (default: reports/bus_report.rpt).
 
 set ::clock_tree_built 1
@@ -164,6 +164,9 @@ foreach stage $stages {
         puts "bus report: $bus, $name: no timed path"; incr failures; continue
     }
     lappend lines [format "%-30s %-40s %6d %10.1f %10.1f" $bus $name [llength $to] $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+        puts "bus report: $bus, $name misses timing"; incr failures
+    }
 }
 
 set channel [open $output w]
@@ -173,6 +176,6 @@ puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 if {$failures} {
-    puts "bus report: $failures stages could not be judged"
+    puts "bus report: $failures stages could not be judged or miss timing"
     exit 1
 }
