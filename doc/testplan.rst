@@ -15,7 +15,8 @@ The top-level testbench ``brickwork_l1d_tb`` holds one instance of the block,
 specification alone and touches only the ports. Every port is sampled in the
 low phase of the clock before each rising edge, and every input for that edge
 is chosen at the same time, so the bench knows each transfer before the block
-samples it. The clock period is taken from ``+period_ns``.
+samples it. A notice can therefore be armed to go out on exactly the edge that
+accepts the next acquire. The clock period is taken from ``+period_ns``.
 
 The bench is made of the parts below.
 
@@ -169,11 +170,15 @@ Run                                     Content
                                         notices still in the writer when the walk starts, region
                                         entries one index bit apart with lines in every way, a
                                         table conflict at every index, a region entry rewritten
-                                        with the complementary tag
+                                        with the complementary tag, a region noticed again while
+                                        the walk reads every copy, the notice of an odd entry
+                                        sampled on the acceptance edge behind a backlog of 2 to
+                                        4 notices, with its line in each way of set 0
 ``+test=acquires``                      24 acquires under one notice a cycle with loads between,
                                         8 acquires issued at once, a miss held across 2 and 70
                                         acquires, all tracker entries but one held across an
-                                        acquire, acquires among slow misses
+                                        acquire, a fill of twenty joined loads released 104 to
+                                        124 cycles into a walk, acquires among slow misses
 ``+test=reset``                         one-cycle reset with a register access pending, ten-cycle
                                         reset under one notice a cycle with register requests in
                                         it and an access right after it, resets while fills and
@@ -314,3 +319,43 @@ A run passes when its last line is ``BENCH PASS``. An error prints
 ``BENCH ERROR`` with the edge, the rule and the section, and the run ends with
 ``BENCH FAIL`` and a nonzero status. ``+verilator+error+limit+N`` keeps a run
 going past its first errors, and ``+watchdog=N`` changes the limit of edges.
+
+7 Mutants with no effect at the ports
+=====================================
+
+The mutants below survive every run. By the reasoning given for each, none
+changes a response, data, L2 request, forwarded notice, register value or
+stated bound, so no check at the ports can catch it. The reasoning was read
+from the RTL and tried in simulation, and no equivalence proof was run.
+
+=========================================  ==========================================================
+Mutant                                     Reason
+=========================================  ==========================================================
+``valid_q`` of tracker entry 13 stuck at   A primary entry is freed only by the job that answers its
+1 in its line match                        fill, and its filling mark is set when that fill arrives
+                                           and cleared only when the entry is allocated again. A
+                                           free entry that still matches its old line therefore
+                                           takes no join, and closing or superseding it is undone
+                                           at its next allocation. Only a fill that names an entry
+                                           with no read outstanding, which the L2 must never send,
+                                           could show it.
+``~slot_started`` stuck at 1 in the        Every job of a fill then asks to install. The first
+install hint of a fill job                 install supersedes the fill's own primary, which answers
+                                           last, at its stage 2. A second job waits for the install
+                                           spacing and reaches its tag write in the next cycle, so
+                                           the blocked primary stops it. Joined loads of the fill
+                                           are answered two or three cycles later.
+``job_more`` stuck at 0 in the jobs-       ``req_ready`` rises for one cycle after each placed job,
+waiting term of ``req_ready``              so requests are taken between the jobs of one fill.
+                                           Each job still opens its own bubble and an install keeps
+                                           its spacing from stores and installs, so only the miss
+                                           responses come later.
+``compare2_stamp`` stuck at 0 in the       The pending closing compare only holds back a full
+closing-compare term of the walk           invalidate. A compare of the closing epoch sets no
+                                           flag, and its conflict only asks for the full
+                                           invalidate that is already under way. A compare of the
+                                           new epoch can hold it for at most two cycles, because the
+                                           first notice of a new epoch leaves a cycle with no
+                                           compare. A full-invalidate acquire takes 4 to 8 cycles
+                                           either way.
+=========================================  ==========================================================
