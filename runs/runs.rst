@@ -26,13 +26,20 @@ F1    4dc5ca2      designed tree, first route    routed     +62.1   0    +1.2   
 F3    1f89568      scan reordered by leaf        sign-off   +60.7   0    +3.1   0         440  -
 F4    4f8d6bf      newer RTL                     routed     +49.6   0    +2.0   0         -    56% of 43,653 um2
 F5    189bfd3      current RTL                   routed     +60.3   0    +4.2   0         -    -
+F6    4f8d6bf      M6 and M7 grid straps         routed     +56.4   0    -13.4  0         -    56% of 43,653 um2
+F7    4f8d6bf      routed port budgets, hold     sign-off   +62.8   0    +8.5   0         0    56% of 43,653 um2
+                   ECO
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records
 =========
 
 The records of the runs above are kept beside this table:
-``tracker_entries.rst`` (P1 to P3) and ``first_signoff.rst`` (F1 to F5).
+``tracker_entries.rst`` (P1 to P3), ``first_signoff.rst`` (F1 to F5),
+``grid_and_hold.rst`` (F6 and F7) and ``signoff_f7.rst`` (the whole
+sign-off run on F7 from a clean checkout). ``signoff.csv`` holds the
+figures of the whole run W2 on F7, written by the sign-off command
+(``make signoff SIGNOFF_FLAGS=--record``).
 From F1 on, WNS and hold are sign-off's at SS and FF with extracted
 parasitics, overflow is global routing's, and DRC counts the deck's markers
 in the checked windows (the router's own checker found none).
