@@ -13,18 +13,25 @@ ASAP7 with 24 SRAM macros, timed at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C.
 Load hits return one line per cycle at a latency of 8 cycles, and remote
 write notices pass north to south in exactly 3 cycles.
 
-![Placed layout: tag column and region copies west, data array in two banks of eight columns, crossbar east](doc/layout_placed.png)
+![Final layout F7: tag column and region copies west, data array in two banks of eight columns, crossbar east; fill and grid hidden](doc/layout_final.png)
 
-The picture is the placed layout of run P3, drawn by `flow/picture.tcl`.
+The picture is the final layout of run F7, drawn by `flow/picture.tcl` with
+the fill and the grid hidden. `doc/layout_placed.png` is the placed layout
+of run P3.
 
-**The block is not signed off.** It is routed to a GDS on its designed
-floorplan and meets timing at sign-off in both modes, but the whole sign-off
-run still fails the DRC deck on the power grid's via stacks, and its clock
-check did not finish. The open items stand in `signoff/pending`.
+**The block is signed off.** A whole run of the sign-off command on layout
+F7, rebuilt from a clean checkout by `make signoff` (run W2, commit b87c12d),
+ended in SIGNOFF PASS with 28 checks passed and none open, and the
+project's own checks passed on the same layout. The pending list is empty.
+The testbench gained three cases after W2 (commit b20919c), and the
+function checks (design, bench, coverage, mutants and gatesim on the F7
+netlists) were run again on that commit and passed. The layout does not
+depend on the testbench.
 
 ## Targets and results
 
 Each figure names the run that made it; runs are described in `runs/`.
+Layout F7 was rebuilt from a clean checkout by `make signoff`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,36 +40,54 @@ Each figure names the run that made it; runs are described in `runs/`.
 | Notice to acquire visibility | at most 6 cycles | 0 | bench, latency run, RTL and final netlist |
 | Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run, RTL and final netlist |
 | Acquire completion | at most 140 cycles | 137 | bench, RTL and final netlist |
-| Standard cells | about 48,000 (limit 96,000) | 46,303 synthesized | run P3 |
-| Outline | 1.8:1 at 52% at start | 280.206 x 155.79 um core, 52.0% | run P3, floorplan check |
-| Setup, 909 ps at SS | no negative slack | +60.3 ps | sign-off slack, layout F5 |
-| Hold at FF | no negative slack | +4.2 ps | sign-off slack, layout F5 |
-| Scan shift at 10 ns | no negative slack | met in setup and hold | sign-off slack, layout F5 |
-| SLVT share | at most 28% of cells | 1.4% | layout F4 |
-| Static IR drop | at most 3% per rail | 0.79% VDD, 0.75% VSS | sign-off ir, layout F3 |
-| Power on the workload | recorded | about 98 mW (estimate, macro powers assumed) | sign-off power, layout F3 |
+| Standard cells | about 48,000 (limit 96,000) | 46,303 synthesized, 65,281 in the final layout | run P3, layout F7 |
+| Outline | 1.8:1 at 52% at start | 280.206 x 155.79 um core, 52.0% | floorplan check, layout F7 |
+| Setup, 909 ps at SS | no negative slack | +62.8 ps | sign-off slack, layout F7 |
+| Hold at SS, TT and FF | no negative slack | +8.5 ps (FF) | sign-off slack, layout F7 |
+| Scan shift at 10 ns | no negative slack | +9.15 ns setup, +8.5 ps hold | sign-off slack, layout F7 |
+| SLVT share | at most 28% of cells | 1.2% (808 of 65,281) | final stage, layout F7 |
+| Static IR drop | at most 3% per rail | 1.01% VDD, 1.15% VSS (estimate, macro powers assumed) | sign-off ir, layout F7 |
+| Power on the workload | recorded | 157.8 mW at TT, 135.0 mW of it in the macros (estimate) | sign-off power, layout F7 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 16 of 20 | sign-off mutants |
-| Routing | no open, short or marker | clean | sign-off routing, layout F3 |
-| LVS | clean | clean | sign-off lvs, layout F3 |
-| DRC | no class beyond a stock block's | 396 M6.W.2 and 44 V7.M7.EN.1 markers on the grid | sign-off drc, layout F3, open |
-| Port-register skew | within 45.5 ps of the mean | 26.7 ps worst | clock report, layout F5 (sign-off check open) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | sign-off mutants at commit b20919c (27 and 16 in run W2) |
+| Routing | no open, short or marker | clean | sign-off routing, layout F7 |
+| LVS | clean | clean | sign-off lvs, layout F7 |
+| DRC | no class beyond a stock block's | none in 198 of 493 windows (two draws) | sign-off drc, layout F7 |
+| Port-register skew | within 45.5 ps of the mean | 21.2 ps worst (SS, south) | clock report and sign-off clocks, layout F7 |
+| Bus stages | no negative slack | +113.0 ps worst setup, +5.5 ps worst hold | bus report, layout F7 |
+
+## RTL freeze
+
+The RTL is frozen at commit 4f8d6bf, the last change to `rtl/`. The final
+outline is a die of 284.526 x 160.11 um with a core of 280.206 x 155.79 um
+(1.80:1), inset 2.16 um on each side, at 52.0% starting utilization (cells,
+taps and macros over the core on the floorplan). From here on an RTL change
+needs a reason from a report, a review finding or a failing test, recorded
+in `runs/`.
 
 ## Status
 
 Done: the specification (`doc/interface.rst`, `doc/plan.rst`), the protocol
 models (`doc/models.rst`, `make model`), the full RTL with 24 tracker
 entries, the self-checking testbench with its reference model, constraints
-for the `func` and `shift` modes, and the flow to a routed GDS with a
-designed clock tree and scan chains stitched by location. The project's own
-checks (`make scan-shift`, `make reset-x`, `make netlist-latency`, the
-floorplan check and the clock report) pass on the routed netlist.
+for the `func` and `shift` modes, and the flow to a routed and signed-off
+GDS with a designed clock tree, scan chains stitched by location, a grid on
+M5 to M9 and a hold ECO on the routed database. The bus plan gives each
+stage's routed slack (`doc/plan.rst`, section 10.1), and the runs are
+recorded in `runs/`, with the sign-off figures in `runs/signoff.csv`.
 
-Open: the grid's DRC markers, the clock check of a whole sign-off run, the
-bus plan's routed slacks, and RTL freeze, which is not declared yet. An
-earlier form of the acquires run hung on the gate-level netlists of layout F3
-but not on the RTL. It passes on the netlists of layout F5, as does its
-rewritten form, and the cause on F3 was not isolated.
+Known weaknesses: the DRC deck of the sign-off command runs on sampled
+windows (198 of 493 over two draws), not on the whole die. Four mutants
+survive, each listed with the reasoning that it changes nothing at the
+ports (`doc/testplan.rst`, section 7). An earlier form of the acquires run
+hung on the gate-level netlists of layout F3 but not on the RTL. It passes
+on the netlists of layouts F5 and F7, as does its rewritten form, and the
+cause on F3 was not isolated. Hold cells are about a sixth of the cells
+(10,956), mostly on inputs with a zero minimum delay into registers behind
+clock gates. Where the RTL holds an unknown value, the equivalence check in CI
+lets it match anything, a weaker claim than the sign-off command's own
+proof against the RTL, which passed. Power and IR drop are
+estimates because the macros have no power views.
 
 ## Use
 
@@ -73,7 +98,8 @@ rewritten form, and the cause on F3 was not isolated.
 | `make final` | clock tree, routing, final stage and GDS |
 | `make scan-shift reset-x netlist-latency` | the project's own scan, reset and latency checks on the final netlist |
 | `make model` | the two protocol models (needs Debian's `rumur`, outside CI) |
-| `make signoff` | the layout to the final stage and a whole sign-off run |
+| `make bus_report layer_use` | routed slack of each bus stage, and track use over the data macros |
+| `make signoff` | the layout to the final stage, a whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS
 signs the block off. The tools behind synthesis, layout, simulation and
