@@ -381,6 +381,16 @@ Hold needs 8 ps of uncertainty at the flops and the macros' 50 ps hold at
 their inputs, at the fast corner with the early derate on the data
 path.
 
+Hold is repaired after the clock tree and after global routing with a 5 ps
+margin, with the kit's HB delay cells allowed. Detailed routing takes a few
+ps of that margin, so the final stage repairs what is left on the routed
+database with a 3 ps margin: the fill is removed, every routed cell is
+locked, delay cells go into the gaps, and only the nets of new or changed
+cells are routed again. The port budgets count from the mean register
+arrival, so each stage reads the constraints again once the tree's wires
+have parasitics. On layout F7 the final stage added 1,815 delay cells and
+took hold from -1.1 ps to +8.5 ps at sign-off.
+
 8.3 Threshold voltage
 ---------------------
 
