@@ -67,8 +67,9 @@ The worst setup path runs from ``l2_fill_valid`` to the enable of a fill
 slot's clock gate, and the worst hold path from ``req_data`` into the
 request register. The DRC count is of the deck's markers in the 99 of 493
 windows that the run drew, apart from the 13 rules that stock blocks break
-too (63,917 such markers), which sign-off does not judge. A second draw of 99
-windows (``--seed 2``) found none either. DRC does not depend on the mode or
+too (63,917 such markers), which sign-off does not judge. Three more draws
+of 99 windows (``--seed 2``, ``3`` and ``4``, with ``--only drc`` on the same
+layout) found none either. DRC does not depend on the mode or
 corner, and the column repeats it.
 
 The remaining figures are listed below.
@@ -121,8 +122,8 @@ SLVT share         808 of 65,281 cells (1.2%), final stage                pass
 4 Not run or open
 =================
 
-The DRC deck ran on sampled windows, 198 of 493 over the two draws, and not
-on the whole die. Seven mutants survived W1 (three of 30 and four of 20).
+The DRC deck ran on sampled windows, four draws of 99 of the 493 windows,
+and not on the whole die. The overlap of the draws was not counted. Seven mutants survived W1 (three of 30 and four of 20).
 They led to the cases of commit b20919c, which catch three of them, and a
 run of the function checks on that commit (design, bench, coverage,
 mutants, gatesim on the F7 netlists) passed with 29 of 30 and 17 of 20

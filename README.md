@@ -52,7 +52,7 @@ Layout F7 was rebuilt from a clean checkout by `make signoff`.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | sign-off mutants at commit b20919c (27 and 16 in run W2) |
 | Routing | no open, short or marker | clean | sign-off routing, layout F7 |
 | LVS | clean | clean | sign-off lvs, layout F7 |
-| DRC | no class beyond a stock block's | none in 198 of 493 windows (two draws) | sign-off drc, layout F7 |
+| DRC | no class beyond a stock block's | none in four draws of 99 of the 493 windows (overlap not counted) | sign-off drc, layout F7 |
 | Port-register skew | within 45.5 ps of the mean | 21.2 ps worst (SS, south) | clock report and sign-off clocks, layout F7 |
 | Bus stages | no negative slack | +113.0 ps worst setup, +5.5 ps worst hold | bus report, layout F7 |
 
@@ -77,7 +77,8 @@ stage's routed slack (`doc/plan.rst`, section 10.1), and the runs are
 recorded in `runs/`, with the sign-off figures in `runs/signoff.csv`.
 
 Known weaknesses: the DRC deck of the sign-off command runs on sampled
-windows (198 of 493 over two draws), not on the whole die. Four mutants
+windows (four draws of 99 of the 493 windows, whose overlap was not
+counted), not on the whole die. Four mutants
 survive, each listed with the reasoning that it changes nothing at the
 ports (`doc/testplan.rst`, section 7). An earlier form of the acquires run
 hung on the gate-level netlists of layout F3 but not on the RTL. It passes
