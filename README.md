@@ -40,7 +40,7 @@ Layout F7 was rebuilt from a clean checkout by `make signoff`.
 | Notice to acquire visibility | at most 6 cycles | 0 | bench, latency run, RTL and final netlist |
 | Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run, RTL and final netlist |
 | Acquire completion | at most 140 cycles | 137 | bench, RTL and final netlist |
-| Standard cells | about 48,000 (limit 96,000) | 46,303 synthesized, 65,281 in the final layout | run P3, layout F7 |
+| Standard cells | about 48,000 (limit 96,000) | 46,453 synthesized, 65,281 in the final layout | sign-off size in run W2, final stage of layout F7 |
 | Outline | 1.8:1 at 52% at start | 280.206 x 155.79 um core, 52.0% | floorplan check, layout F7 |
 | Setup, 909 ps at SS | no negative slack | +62.8 ps | sign-off slack, layout F7 |
 | Hold at SS, TT and FF | no negative slack | +8.5 ps (FF) | sign-off slack, layout F7 |
@@ -53,7 +53,7 @@ Layout F7 was rebuilt from a clean checkout by `make signoff`.
 | Routing | no open, short or marker | clean | sign-off routing, layout F7 |
 | LVS | clean | clean | sign-off lvs, layout F7 |
 | DRC | no class beyond a stock block's | none in four draws of 99 of the 493 windows (overlap not counted) | sign-off drc, layout F7 |
-| Port-register skew | within 45.5 ps of the mean | 21.2 ps worst (SS, south) | clock report and sign-off clocks, layout F7 |
+| Port-register skew | within 45.5 ps of the mean | 19.8 ps worst (sign-off), 21.2 ps (clock report, SS, south) | sign-off clocks and clock report, layout F7 |
 | Bus stages | no negative slack | +113.0 ps worst setup, +5.5 ps worst hold | bus report, layout F7 |
 
 ## RTL freeze
@@ -78,17 +78,17 @@ recorded in `runs/`, with the sign-off figures in `runs/signoff.csv`.
 
 Known weaknesses: the DRC deck of the sign-off command runs on sampled
 windows (four draws of 99 of the 493 windows, whose overlap was not
-counted), not on the whole die. Four mutants
-survive, each listed with the reasoning that it changes nothing at the
-ports (`doc/testplan.rst`, section 7). An earlier form of the acquires run
+counted), not on the whole die. Four mutants survive, each listed with the
+reasoning that it changes nothing at the ports (`doc/testplan.rst`,
+section 7). An earlier form of the acquires run
 hung on the gate-level netlists of layout F3 but not on the RTL. It passes
 on the netlists of layouts F5 and F7, as does its rewritten form, and the
 cause on F3 was not isolated. Hold cells are about a sixth of the cells
 (10,956), mostly on inputs with a zero minimum delay into registers behind
-clock gates. Where the RTL holds an unknown value, the equivalence check in CI
-lets it match anything, a weaker claim than the sign-off command's own
-proof against the RTL, which passed. Power and IR drop are
-estimates because the macros have no power views.
+clock gates. Where the RTL holds an unknown value, the equivalence check in
+CI lets it match anything, a weaker claim than the sign-off command's own
+proof against the RTL, which passed. Power and IR drop are estimates
+because the macros have no power views.
 
 ## Use
 
