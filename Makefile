@@ -28,8 +28,9 @@ test: function place equiv early check_floorplan
 	@echo "test: 5 passed, 0 failed"
 
 # Every check, on the layout rebuilt from the committed files, then the
-# project's own checks of what the sign-off command does not measure.
+# project's own checks of what the sign-off command does not measure and
+# the hand-off views.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) check_floorplan clock_report bus_report layer_use scan-shift reset-x netlist-latency
+	$(MAKE) check_floorplan clock_report bus_report layer_use scan-shift reset-x netlist-latency check_views

@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final equiv picture check_floorplan early clock_report bus_report layer_use FORCE
+.PHONY: synth floorplan place cts route final views equiv picture check_floorplan early clock_report bus_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -129,6 +129,34 @@ bus_report: $(FLOW_DIR)/6_final.odb
 layer_use: $(FLOW_DIR)/6_final.odb
 	python3 flow/layer_use.py $(FLOW_DIR)/6_final.def --tech $(TECH_LEF) \
 	    --lef $(PLATFORM)/lef/fakeram_256x64.lef --max M6 50 | tee $(FLOW_DIR)/reports/layer_use.rpt
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Liberty for each mode and corner, one session each, the abstract and the
+# written constraints, with copies of the GDS, netlist and parasitics.
+VIEWS_DIR   = $(FLOW_DIR)/views
+
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
+$(FLOW_DIR)/views.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds FORCE
+	$(call stamp,views,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds $(LAYOUT_COMMON) flow/views.tcl,$(THREADS))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.sum
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	$(call run,views_func_slow,VIEW_MODE=func VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+	$(call run,views_func_fast,VIEW_MODE=func VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	$(call run,views_shift_slow,VIEW_MODE=shift VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+	$(call run,views_shift_fast,VIEW_MODE=shift VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	cp $(FLOW_DIR)/6_final.gds  $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/6_final.v    $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+
+# Pins against the abstract, arcs on every port in use, fast below slow
+check_views: views
+	python3 flow/check_views.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+	    $(foreach mode,func shift,$(mode):$(VIEWS_DIR)/$(DESIGN)_$(mode)_slow.lib:$(VIEWS_DIR)/$(DESIGN)_$(mode)_fast.lib) \
+	    --constant scan_en | tee $(FLOW_DIR)/reports/check_views.rpt
 
 # -----------------------------------------------------------------------------
 # Checks and picture of the placed design
