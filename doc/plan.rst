@@ -714,4 +714,6 @@ latencies and bandwidth                final netlist                     section
 routed slack of each bus stage         routed block                      no negative
                                                                          slack
 routed M6 use over the data macros     routed block                      <= 50%
+hand-off views: pins, arcs, fast       Liberty, LEF and final netlist    every pin,
+below slow                                                               every arc
 =====================================  ================================  ==========

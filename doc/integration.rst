@@ -1,0 +1,126 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Notes for placing the block in a compute unit
+.. ----------------------------------------------------------------------------
+
+=================================
+Brickwork-L1D integration notes
+=================================
+
+1 Design
+========
+
+``brickwork_l1d`` is one flat hard block, 284.526 x 160.11 um, placed once
+in each compute unit. Requests enter on the west, read data leaves on the
+east, the L2 port and incoming notices are on the north, and the notice
+forward, register port, clock, reset and scan are on the south. The block
+is meant to be placed unrotated (R0), so that each group of ports faces its
+neighbour. Ports, registers and behaviour are specified in the interface
+specification, and the floorplan and clocking in the plan.
+
+2 Views
+=======
+
+``make views`` writes the hand-off views into ``build/flow/views`` from the
+final database, and ``make check_views`` checks them. They are listed below.
+
+==================================  ==========================================
+File                                Content
+==================================  ==========================================
+``brickwork_l1d.gds``               layout, macros as LEF views (see 2.2)
+``brickwork_l1d.lef``               abstract: outline, pins, obstructions on
+                                    M1 to M9
+``brickwork_l1d.v``                 final netlist, with scan and hold cells
+``brickwork_l1d.spef``              parasitics of the final layout
+``brickwork_l1d_func_slow.lib``     timing view, ``func``, SS 0.63 V 100 C
+``brickwork_l1d_func_fast.lib``     timing view, ``func``, FF
+``brickwork_l1d_shift_slow.lib``    timing view, ``shift``, SS 0.63 V 100 C
+``brickwork_l1d_shift_fast.lib``    timing view, ``shift``, FF
+``brickwork_l1d_func.sdc``          block constraints of ``func``, written
+                                    with each port budget's reference
+                                    register named
+``brickwork_l1d_shift.sdc``         block constraints of ``shift``
+==================================  ==========================================
+
+2.1 Timing views
+----------------
+
+Each timing view is written in a session that holds only its own corner and
+mode. With both corners loaded, a fast view can take the slow corner's
+clock-to-output delays, which would hide hold misses at the parent. The check
+therefore requires every clock-to-output and clock tree delay of the fast
+view to be below the slow view's.
+
+The views include the block's clock tree. Clock-to-output arcs run from the
+``clk`` pin through the tree to the port, and the setup and hold arcs of the
+inputs allow for it. The insertion delay that the views state is given below
+for the sharpest clock edge in their tables.
+
+=========  ==============  ==============
+Corner     Early (ps)      Late (ps)
+=========  ==============  ==============
+SS         212.5           278.95
+FF         128.3           170.23
+=========  ==============  ==============
+
+The macros' own timing views are typical only and are derated by 10% in the
+block's constraints, so every figure that passes through a macro is an
+estimate.
+
+2.2 Layout view
+---------------
+
+The GDS holds the standard cells, the routing and the grid. The kit's SRAM
+macros have no layout, so they stay as references to their LEF views
+(``fakeram_256x64``, ``fakeram7_128x64``, ``fakeram7_256x34``), which the
+chip's merge must supply.
+
+3 Pins and abutment
+===================
+
+Signal pins are on M4 and M6 on the west and east edges and on M5 and M7 on
+the north and south edges. No signal is routed above M7. The notice
+forward outputs ``ntc_out_*`` on the south edge lie at exactly the x
+positions and layers of the notice inputs ``ntc_in_*`` on the north edge, so
+blocks stacked in a column join with straight vertical wires. The notice
+path has three registers in every instance, so the forward latency is the
+same everywhere.
+
+Thirty-seven inputs are never read and have no timing arcs:
+``req_addr[5:0]`` (a request is a whole line) and ``reg_wdata[31:1]``
+(only bit 0 of CONTROL is writable). They may be tied or left driven.
+
+4 Clock, reset and scan
+=======================
+
+``clk`` enters on the south edge on M5 at x = 142.28 um. The parent's tree
+should deliver it with its own skew budget. The port budgets of the
+interface specification, section 12, count from the mean arrival at the
+block's port registers, which the timing views already include.
+
+``rst_n`` is synchronous and active low, and must be held low for at least
+three cycles at power-up with ``ntc_in_valid`` low. ``scan_en`` must be held
+low outside scan shift. The 16 scan chains run from ``scan_in[15:0]`` to
+``scan_out[15:0]`` on the south edge and shift at up to 100 MHz. Their flops
+have an inverting output, so a chain inverts once for each flop.
+
+5 Power
+=======
+
+``VDD`` and ``VSS`` are vertical M9 straps 1.6 um wide over the whole
+height of the core, each net's straps 10.8 um apart and between the other's.
+The parent connects them on M9. The block's static drop, fed at these
+straps, is 1.01% on VDD and 1.15% on VSS of 0.70 V at the typical corner
+(run W2, with the macro powers of the specification, an estimate). The drop
+of the parent's grid to these straps adds to it, so the parent must stay
+within 1.99% on VDD and 1.85% on VSS to keep the whole within the
+specification's 3%. The block draws 157.8 mW at the typical corner on the
+sustained workload (run W2), of which 135.0 mW is the macros' estimate.
+
+6 Hold at the parent
+====================
+
+The block meets hold at FF with +8.5 ps (run W2) against its own clock pin.
+Hold at the ports depends on the parent's clock arrival at ``clk`` relative
+to its neighbours' launching registers, and is checked at the parent with
+the fast view.

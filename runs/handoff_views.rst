@@ -1,0 +1,70 @@
+.. ----------------------------------------------------------------------------
+.. handoff_views.rst
+.. Hand-off views of layout F7 and their check
+.. ----------------------------------------------------------------------------
+
+=====================================
+Hand-off views of layout F7
+=====================================
+
+1 Views
+=======
+
+``make views`` writes the block's hand-off views from the final database of
+layout F7: the abstract LEF, a Liberty view for each mode (``func``,
+``shift``) at each corner (SS, FF), the two block SDCs as written after
+reading, and copies of the GDS, the final netlist and the SPEF. Each
+Liberty view comes from a session that loads only its own corner and mode,
+because with several corners loaded a fast view can take the slow corner's
+clock-to-output delays and hide hold misses at the parent. The four
+sessions report the slack of their own corner, which agrees with the final
+stage and with sign-off.
+
+.. code-block:: text
+
+   views: func mode, slow corner, setup 60.5 ps, hold 25.9 ps
+   views: func mode, fast corner, setup 196.4 ps, hold 8.7 ps
+   views: shift mode, slow corner, setup 9119.9 ps, hold 25.9 ps
+   views: shift mode, fast corner, setup 9287.4 ps, hold 8.7 ps
+
+2 Check
+=======
+
+``make check_views`` (``flow/check_views.py``) requires that every Liberty
+view has exactly the LEF's signal pins with the same directions, that every
+output which the netlist drives has a clock-to-output arc, that every input
+which the netlist reads has setup and hold arcs (``clk`` its clock tree
+paths, ``scan_en`` none, since both modes hold it), and that every
+clock-to-output and clock tree delay of the fast view lies below the slow
+view's. On the F7 views it passed.
+
+.. code-block:: text
+
+   check_views: func: 2562 pins, 4952 delay arcs compared, late clock insertion 278.95 ps slow, 170.23 ps fast
+   check_views: shift: 2562 pins, 4952 delay arcs compared, late clock insertion 278.95 ps slow, 170.23 ps fast
+   check_views: 2525 of 2562 signal pins used by the netlist
+   check_views: PASS
+
+It was seen to fail on two bad inputs. Given the slow ``func`` view in
+place of the fast one, it failed on all 4,952 delay arcs. Run without
+``--constant scan_en``, it failed because ``scan_en`` has no setup or hold
+arc in either view.
+
+.. code-block:: text
+
+   check_views: FAIL func: fast clk max_clock_tree_path cell_rise up to 319.72 ps, slow 319.72 ps
+   check_views: FAIL func: 4947 more fast delays not below the slow ones
+   check_views: FAIL func slow: input scan_en has no setup and hold arcs
+
+A fast ``func`` view was also written, as a trial outside the flow, from a
+session with both corners loaded. Its clock arcs equalled those of the
+single-corner view, so the layout tool in use did not show the mixing. The
+views are still written one corner a session.
+
+3 Not checked
+=============
+
+The views were not read by a parent design, and the abstract's pins were
+compared with the Liberty views only, not with the GDS. The Liberty figures that pass
+through the SRAM macros rest on their typical-only views with a 10% derate
+and are estimates.

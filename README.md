@@ -100,7 +100,8 @@ because the macros have no power views.
 | `make scan-shift reset-x netlist-latency` | the project's own scan, reset and latency checks on the final netlist |
 | `make model` | the two protocol models (needs Debian's `rumur`, outside CI) |
 | `make bus_report layer_use` | routed slack of each bus stage, and track use over the data macros |
-| `make signoff` | the layout to the final stage, a whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views check_views` | hand-off views (GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC) in `build/flow/views`, and their check |
+| `make signoff` | the layout to the final stage, a whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS
 signs the block off. The tools behind synthesis, layout, simulation and
@@ -118,4 +119,5 @@ to a cache folder.
 | `doc/models.rst` | protocol models, findings and testbench cases |
 | `doc/testplan.rst` | testbench runs and what each covers |
 | `doc/design_review.rst` | review findings and their covering tests |
+| `doc/integration.rst` | hand-off views, pins, clock, power and hold at the parent |
 | `runs/runs.rst` | table of runs and their records |
