@@ -31,6 +31,6 @@ test: function place equiv early check_floorplan
 # project's own checks of what the sign-off command does not measure and
 # the hand-off views.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: final
+signoff: final views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) check_floorplan clock_report bus_report layer_use scan-shift reset-x netlist-latency check_views

@@ -152,8 +152,10 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.sum
 	cp $(FLOW_DIR)/6_final.v    $(VIEWS_DIR)/$(DESIGN).v
 	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
-# Pins against the abstract, arcs on every port in use, fast below slow
-check_views: views
+# Pins against the abstract, arcs on every port in use, fast below slow. The
+# check reads the views as they stand, so that a damaged view is not rebuilt.
+check_views:
+	@test -s $(VIEWS_DIR)/$(DESIGN).lef || { echo "check_views: FAIL no views in $(VIEWS_DIR)"; exit 1; }
 	python3 flow/check_views.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 	    $(foreach mode,func shift,$(mode):$(VIEWS_DIR)/$(DESIGN)_$(mode)_slow.lib:$(VIEWS_DIR)/$(DESIGN)_$(mode)_fast.lib) \
 	    --constant scan_en | tee $(FLOW_DIR)/reports/check_views.rpt

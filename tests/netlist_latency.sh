@@ -20,7 +20,8 @@ fail() {
 }
 
 [ -s "$netlist" ] || fail "no netlist at $netlist"
-rm -rf "$work/logs"
+# A copied or interrupted build folder can hold stale objects.
+rm -rf "$work/logs" "$work/obj"
 mkdir -p "$work/logs"
 
 # Build

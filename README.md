@@ -100,7 +100,7 @@ because the macros have no power views.
 | `make scan-shift reset-x netlist-latency` | the project's own scan, reset and latency checks on the final netlist |
 | `make model` | the two protocol models (needs Debian's `rumur`, outside CI) |
 | `make bus_report layer_use` | routed slack of each bus stage, and track use over the data macros |
-| `make views check_views` | hand-off views (GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC) in `build/flow/views`, and their check |
+| `make views check_views` | hand-off views (GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC) in `build/flow/views`, then their check as they stand |
 | `make signoff` | the layout to the final stage, a whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The sign-off command `signoff` is a required tool; only its SIGNOFF PASS
