@@ -717,3 +717,10 @@ routed M6 use over the data macros     routed block                      <= 50%
 hand-off views: pins, arcs, fast       Liberty, LEF and final netlist    every pin,
 below slow                                                               every arc
 =====================================  ================================  ==========
+
+The scan shift, four-state reset, netlist latency, hand-off view and
+floorplan checks each have a fault in the sign-off configuration (a cut
+chain, a state register without reset, a late notice forward, a fast view
+taken from the slow corner and a turned macro). The sign-off command plants
+each in a copy of the project and requires the check to pass without it and
+fail with it.

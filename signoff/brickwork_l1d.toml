@@ -90,3 +90,42 @@ names  = [
     "reg_wdata[31]",
 ]
 reason = "a request is a whole line, so the byte offset req_addr[5:0] is ignored, and the only writable register bit is CONTROL bit 0, so reg_wdata[31:1] is never stored"
+
+# Faults planted in a copy, each caught by one of the project's own checks
+[[fault]]
+name    = "scan chain cut"
+build   = "sed -i '0,/\\.SI([^)]*)/s//.SI(scan_en)/' build/flow/6_final.v"
+command = "make scan-shift"
+says    = "scan-shift: FAIL"
+needs   = ["build/flow/6_final.v"]
+
+[[fault]]
+name    = "link state without reset"
+patch   = "tests/cases/link_state_without_reset.patch"
+command = "make reset-x"
+says    = "reset-x: FAIL on rtl"
+needs   = ["build/flow/6_final.v"]
+
+[[fault]]
+name    = "notice forward one cycle late"
+patch   = "tests/cases/late_notice_forward.patch"
+build   = "make synth"
+command = "make netlist-latency NETLIST=build/flow/1_synth.v"
+says    = "bounds missed: notice visibility notice forward"
+needs   = ["build/flow/1_synth.v", "build/flow/synth.sum"]
+
+[[fault]]
+name    = "fast view taken from the slow corner"
+build   = "cp build/flow/views/brickwork_l1d_func_slow.lib build/flow/views/brickwork_l1d_func_fast.lib"
+command = "make check_views"
+says    = "fast delays not below the slow ones"
+needs   = ["build/flow/views/brickwork_l1d.lef", "build/flow/views/brickwork_l1d.v",
+           "build/flow/views/brickwork_l1d_func_slow.lib", "build/flow/views/brickwork_l1d_func_fast.lib",
+           "build/flow/views/brickwork_l1d_shift_slow.lib", "build/flow/views/brickwork_l1d_shift_fast.lib"]
+
+[[fault]]
+name    = "data macro turned"
+build   = "sed -i '/fakeram_256x64 + FIXED/{s/) FN ;/) N ;/;:a;n;ba}' build/flow/3_place.def"
+command = "LAYOUT_DEF=build/flow/3_place.def openroad -exit -no_splash flow/check_floorplan.tcl"
+says    = "is R0, not MY"
+needs   = ["build/flow/3_place.def"]

@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------------
+.. own_check_faults.rst
+.. Planted faults that the project's own checks must catch
+.. ----------------------------------------------------------------------------
+
+==========================================
+Faults planted for the project's own checks
+==========================================
+
+1 Faults
+========
+
+The sign-off configuration lists five faults, one for each of the project's
+own checks that judges the final design from outside the sign-off command.
+The command plants each fault in a copy of the project and its build, runs
+the check there and on a clean copy, and passes the fault only if the check
+passes on the clean copy and fails on the faulted one with the stated
+message. The faults are listed below. The two patches are kept in
+``tests/cases/``.
+
+=====================================  ==================================================  ===========================
+Fault                                  What is damaged                                     Check
+=====================================  ==================================================  ===========================
+scan chain cut                         the first scan input in the final netlist is tied   ``make scan-shift``
+                                       to ``scan_en``
+link state without reset               the L2 link state register loses its reset (RTL     ``make reset-x``
+                                       patch)
+notice forward one cycle late          a fourth forward register (RTL patch), synthesized  ``make netlist-latency`` on
+                                                                                           the synthesized netlist
+fast view taken from the slow corner   the slow ``func`` Liberty view is copied over the   ``make check_views``
+                                       fast one
+data macro turned                      one even data column's macro is placed R0 in the    floorplan check
+                                       placed DEF
+=====================================  ==================================================  ===========================
+
+2 Result
+========
+
+``signoff run --only faults`` on layout F7 passed all five (713 s, 5 jobs).
+The faulted copies printed the lines below.
+
+.. code-block:: text
+
+   scan-shift: FAIL 1 chains broken, lengths 0 to 913, 13694 of 14607 flops in chains
+   reset-x: FAIL on rtl, after 3 cycles of reset, unknown in 64 cycles: l2_fill_credit (63 cycles)
+   netlist-latency: FAIL 8 of 10 runs failed (...), bounds missed: notice visibility notice forward bandwidth; hit 8, visible -, forward -, acquire 4, load_hit_gbps -
+   check_views: FAIL func: fast clk max_clock_tree_path cell_rise up to 319.72 ps, slow 319.72 ps
+   MISS: macro u_data_array.column\[0\].bank\[0\].memory.macro is R0, not MY
+
+The late forward fails eight of the ten testbench runs, since the
+testbench holds every notice to exactly three cycles, so the figures of
+those runs are missing and their bounds count as missed too.
+
+3 Findings on the way
+=====================
+
+The first attempt at the latency fault failed on the clean copy: the
+netlist latency check reused its Verilator object folder, and the copy of a
+build over 3 GB lacks the large object files, so the build stopped. The
+check now removes its object folder before building. The views check had
+rebuilt the views before checking them, which would have repaired a
+damaged view, and now checks them as they stand.
+
+4 Not covered
+=============
+
+The clock report, the bus report and the layer use check have no planted
+fault. When they were written, the clock report was seen to fail on a port
+register delayed by six buffers, and the bus report on a scratch copy with
+its setup bound raised to 200 ps. No failing input was recorded for the
+layer use check.
