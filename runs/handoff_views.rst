@@ -59,7 +59,10 @@ arc in either view.
 A fast ``func`` view was also written, as a trial outside the flow, from a
 session with both corners loaded. Its clock arcs equalled those of the
 single-corner view, so the layout tool in use did not show the mixing. The
-views are still written one corner a session.
+views are still written one corner a session. A second trial wrote the
+views with the constraints' driving cells left out, and the files were
+byte for byte the same as those written with them, so the port driver does
+not enter the arcs.
 
 3 Not checked
 =============
