@@ -10,10 +10,11 @@ Whole sign-off runs on layout F7
 1 Runs
 ======
 
-``make signoff SIGNOFF_FLAGS=--record`` was run twice in a fresh clone with
-its own build folder, so that each run rebuilt the block from the committed
-files to a GDS and then ran the sign-off command and the project's own
-checks. Both clones rebuilt layout F7 to the same DEF as the working tree.
+``make signoff SIGNOFF_FLAGS=--record`` was run three times, each in a fresh
+clone with its own build folder, so that each run rebuilt the block from the
+committed files to a GDS and then ran the sign-off command and the
+project's own checks. Every clone rebuilt layout F7 to the same DEF as the
+working tree.
 The block is one flat level, so the sign-off command's timing is the flat
 timing of the whole block.
 
@@ -22,6 +23,7 @@ Run    Commit    Pending list                               Verdict
 =====  ========  =========================================  =====================
 W1     2a19e80   drc and clocks rows from layout F3         FAIL, on the two rows
 W2     b87c12d   empty                                      PASS, 28 checks
+W4     6555077   empty                                      PASS, 29 checks
 =====  ========  =========================================  =====================
 
 W1 failed only because nothing failed under its two pending rows any more.
@@ -45,11 +47,26 @@ slow corner (clocks, sdc, constrained and exceptions):
 W2 wrote ``runs/signoff.csv`` (``--record``), whose figures the record check
 of later runs compares within 2%.
 
+W4 ran on the commit that added the testbench cases of commit b20919c, the
+hand-off views and the faults planted for the project's own checks
+(``own_check_faults.rst``). It passed every check, the faults included, in
+99.5 minutes from the clean checkout to the end of the own checks, and its
+``--record`` wrote the same ``runs/signoff.csv`` as W2. A run W3 on the
+commit with the hand-off views but before the faults was stopped during
+sign-off, since W4 would replace it, and gave no verdict.
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 533 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS brickwork_l1d: 29 passed; not applicable: frozen, antenna,
+         rebuilt, levels, record
+
 2 Figures
 =========
 
-The figures of W2 are listed below by mode and corner, and W1 gave the
-same. Setup and hold are
+The figures of W2 are listed below by mode and corner, and W1 and W4 gave
+the same. Setup and hold are
 the worst over every path class (registers, inputs, outputs, clock gates).
 
 =====  ======  ==========  ==========  =======  =======
@@ -84,7 +101,8 @@ clock insertion, SS             277 ps mean                                 repo
 port-register skew, SS          19.8 ps from the mean                       45.5 ps
 clock-pin slew, TT              24.2 ps                                     60 ps
 lines and branches covered      100% and 100%                               90%
-mutants caught                  27 of 30, 16 of 20 control                  85%, 70%
+mutants caught                  27 of 30, 16 of 20 control (W2); 29 of 30,  85%, 70%
+                                17 of 20 (W4)
 synthesized cells               46,453                                      96,000
 wire length                     707 mm, none above M7                       -
 ==============================  ==========================================  ==========
@@ -100,8 +118,8 @@ compared.
 ============
 
 After the sign-off command, ``make signoff`` runs the project's own checks on
-the same layout. Their results in W2 are listed below, and the same checks
-gave the same results on F7 in the working tree.
+the same layout. Their results in W2 are listed below. W4 and the working
+tree gave the same, and W4 also ran the check of the hand-off views.
 
 =================  =====================================================  ======
 Check              Result                                                 State
@@ -117,6 +135,7 @@ four-state reset   no control output unknown after reset, RTL and         pass
 netlist latency    10 runs: hit 8, visible 0, forward 3, acquire 137,     pass
                    70.41 GB/s
 SLVT share         808 of 65,281 cells (1.2%), final stage                pass
+hand-off views     2,562 pins, 4,952 delay arcs, fast below slow (W4)     pass
 =================  =====================================================  ======
 
 4 Not run or open
@@ -127,5 +146,5 @@ and not on the whole die. The overlap of the draws was not counted. Seven mutant
 They led to the cases of commit b20919c, which catch three of them, and a
 run of the function checks on that commit (design, bench, coverage,
 mutants, gatesim on the F7 netlists) passed with 29 of 30 and 17 of 20
-mutants caught. The other four are listed with the reasons in the
-testbench plan. W2 ran on the commit before these cases.
+mutants caught, as did W4. The other four are listed with the reasons in
+the testbench plan. W2 ran on the commit before these cases.

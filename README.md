@@ -20,13 +20,11 @@ the fill and the grid hidden. `doc/layout_placed.png` is the placed layout
 of run P3.
 
 **The block is signed off.** A whole run of the sign-off command on layout
-F7, rebuilt from a clean checkout by `make signoff` (run W2, commit b87c12d),
-ended in SIGNOFF PASS with 28 checks passed and none open, and the
-project's own checks passed on the same layout. The pending list is empty.
-The testbench gained three cases after W2 (commit b20919c), and the
-function checks (design, bench, coverage, mutants and gatesim on the F7
-netlists) were run again on that commit and passed. The layout does not
-depend on the testbench.
+F7, rebuilt from a clean checkout by `make signoff` (run W4, commit 6555077),
+ended in SIGNOFF PASS with 29 checks passed and none open, the faults
+planted for the project's own checks included. The project's own checks and
+the check of the hand-off views passed on the same layout, and the recorded
+figures equal those of the earlier whole run W2. The pending list is empty.
 
 ## Targets and results
 
@@ -40,7 +38,7 @@ Layout F7 was rebuilt from a clean checkout by `make signoff`.
 | Notice to acquire visibility | at most 6 cycles | 0 | bench, latency run, RTL and final netlist |
 | Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run, RTL and final netlist |
 | Acquire completion | at most 140 cycles | 137 | bench, RTL and final netlist |
-| Standard cells | about 48,000 (limit 96,000) | 46,453 synthesized, 65,281 in the final layout | sign-off size in run W2, final stage of layout F7 |
+| Standard cells | about 48,000 (limit 96,000) | 46,453 synthesized, 65,281 in the final layout | sign-off size in run W4, final stage of layout F7 |
 | Outline | 1.8:1 at 52% at start | 280.206 x 155.79 um core, 52.0% | floorplan check, layout F7 |
 | Setup, 909 ps at SS | no negative slack | +62.8 ps | sign-off slack, layout F7 |
 | Hold at SS, TT and FF | no negative slack | +8.5 ps (FF) | sign-off slack, layout F7 |
@@ -49,7 +47,7 @@ Layout F7 was rebuilt from a clean checkout by `make signoff`.
 | Static IR drop | at most 3% per rail | 1.01% VDD, 1.15% VSS (estimate, macro powers assumed) | sign-off ir, layout F7 |
 | Power on the workload | recorded | 157.8 mW at TT, 135.0 mW of it in the macros (estimate) | sign-off power, layout F7 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | sign-off mutants at commit b20919c (27 and 16 in run W2) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | sign-off mutants, run W4 |
 | Routing | no open, short or marker | clean | sign-off routing, layout F7 |
 | LVS | clean | clean | sign-off lvs, layout F7 |
 | DRC | no class beyond a stock block's | none in four draws of 99 of the 493 windows (overlap not counted) | sign-off drc, layout F7 |
@@ -75,6 +73,11 @@ GDS with a designed clock tree, scan chains stitched by location, a grid on
 M5 to M9 and a hold ECO on the routed database. The bus plan gives each
 stage's routed slack (`doc/plan.rst`, section 10.1), and the runs are
 recorded in `runs/`, with the sign-off figures in `runs/signoff.csv`.
+`make views` builds the hand-off views (GDS, LEF, Liberty for each mode at
+SS and FF, netlist, SPEF and SDC), described with the pins, clock and power
+in `doc/integration.rst`. Five of the project's own checks have a planted
+fault that the sign-off command's faults check runs
+(`runs/own_check_faults.rst`).
 
 Known weaknesses: the DRC deck of the sign-off command runs on sampled
 windows (four draws of 99 of the 493 windows, whose overlap was not
@@ -88,7 +91,8 @@ cause on F3 was not isolated. Hold cells are about a sixth of the cells
 clock gates. Where the RTL holds an unknown value, the equivalence check in
 CI lets it match anything, a weaker claim than the sign-off command's own
 proof against the RTL, which passed. Power and IR drop are estimates
-because the macros have no power views.
+because the macros have no power views. The hand-off views were checked
+against each other and the netlist but were not read by a parent design.
 
 ## Use
 
