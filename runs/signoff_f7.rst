@@ -84,10 +84,18 @@ The worst setup path runs from ``l2_fill_valid`` to the enable of a fill
 slot's clock gate, and the worst hold path from ``req_data`` into the
 request register. The DRC count is of the deck's markers in the 99 of 493
 windows that the run drew, apart from the 13 rules that stock blocks break
-too (63,917 such markers), which sign-off does not judge. Three more draws
-of 99 windows (``--seed 2``, ``3`` and ``4``, with ``--only drc`` on the same
-layout) found none either. DRC does not depend on the mode or
-corner, and the column repeats it.
+too (63,917 such markers), which sign-off does not judge. Nine more draws
+of 99 windows (``--seed 2`` to ``10``, with ``--only drc`` on the same
+layout) found none either. DRC does not depend on the mode or corner, and
+the column repeats it.
+
+The ten draws together took 299 of the die's 493 windows (61%), counted
+from the window layouts that each draw left in its folder and placed on
+the grid of 29 by 17 windows. Each further draw added fewer new windows
+(from 58 for the second to 7 for the tenth), because the draw favours
+windows with many shapes. The windows that no draw took lie mostly over the
+data macros, which hold the grid straps and the M5 to M7 routing over the
+array.
 
 The remaining figures are listed below.
 
@@ -141,8 +149,9 @@ hand-off views     2,562 pins, 4,952 delay arcs, fast below slow (W4)     pass
 4 Not run or open
 =================
 
-The DRC deck ran on sampled windows, four draws of 99 of the 493 windows,
-and not on the whole die. The overlap of the draws was not counted. Seven mutants survived W1 (three of 30 and four of 20).
+The DRC deck ran on sampled windows, ten draws that together took 299 of
+the 493 windows, and not on the whole die. Seven mutants survived W1
+(three of 30 and four of 20).
 They led to the cases of commit b20919c, which catch three of them, and a
 run of the function checks on that commit (design, bench, coverage,
 mutants, gatesim on the F7 netlists) passed with 29 of 30 and 17 of 20

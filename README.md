@@ -50,7 +50,7 @@ Layout F7 was rebuilt from a clean checkout by `make signoff`.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | sign-off mutants, run W4 |
 | Routing | no open, short or marker | clean | sign-off routing, layout F7 |
 | LVS | clean | clean | sign-off lvs, layout F7 |
-| DRC | no class beyond a stock block's | none in four draws of 99 of the 493 windows (overlap not counted) | sign-off drc, layout F7 |
+| DRC | no class beyond a stock block's | none in ten draws of 99 windows, together 299 of the 493 windows (61%) | sign-off drc, run W4 and nine more draws on layout F7 |
 | Port-register skew | within 45.5 ps of the mean | 19.8 ps worst (sign-off), 21.2 ps (clock report, SS, south) | sign-off clocks and clock report, layout F7 |
 | Bus stages | no negative slack | +113.0 ps worst setup, +5.5 ps worst hold | bus report, layout F7 |
 
@@ -80,8 +80,11 @@ fault that the sign-off command's faults check runs
 (`runs/own_check_faults.rst`).
 
 Known weaknesses: the DRC deck of the sign-off command runs on sampled
-windows (four draws of 99 of the 493 windows, whose overlap was not
-counted), not on the whole die. Four mutants survive, each listed with the
+windows, not on the whole die. Ten draws of 99 windows found no judged
+marker and together covered 299 of the 493 windows. The draw favours
+windows with many shapes, so the windows that no draw took lie mostly over
+the data macros, where the grid and the M5 to M7 routing over the macros
+were not checked by the deck. Four mutants survive, each listed with the
 reasoning that it changes nothing at the ports (`doc/testplan.rst`,
 section 7). An earlier form of the acquires run
 hung on the gate-level netlists of layout F3 but not on the RTL. It passes
