@@ -91,7 +91,9 @@ hung on the gate-level netlists of layout F3 but not on the RTL. It passes
 on the netlists of layouts F5 and F7, as does its rewritten form, and the
 cause on F3 was not isolated. Hold cells are about a sixth of the cells
 (10,956), mostly on inputs with a zero minimum delay into registers behind
-clock gates. Where the RTL holds an unknown value, the equivalence check in
+clock gates. The outputs of the reset registers are buffered by the flow's
+repair, not by a tree of their own design, and their paths meet timing.
+Where the RTL holds an unknown value, the equivalence check in
 CI lets it match anything, a weaker claim than the sign-off command's own
 proof against the RTL, which passed. Power and IR drop are estimates
 because the macros have no power views. The hand-off views were checked
