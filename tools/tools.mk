@@ -25,4 +25,4 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
 
 # Options of the layout tool's own tree builder: skew is bounded, since it
 # otherwise spends skew on data paths and spreads the port registers.
-export CTS_TOOL_ARGS = -max_skew 30
+export CTS_TOOL_ARGS = -max_skew 20 -clone_clock_gates
