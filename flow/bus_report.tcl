@@ -91,7 +91,7 @@ set region_macros {u_region_table.region_copy[*].memory.macro}
 
 set stages [list \
     [list "store data and mask" "port to request register" \
-        {ports req_wdata* req_mask*} {cells u_request_control.s0_data* u_request_control.s0_mask*}] \
+        {ports req_data* req_mask*} {cells u_request_control.s0_data* u_request_control.s0_mask*}] \
     [list "store data and mask" "request register to station" \
         {cells u_request_control.s0_data* u_request_control.s0_mask*} {cells u_data_array.station_data* u_data_array.station_mask*}] \
     [list "store data and mask" "station to pair channel" \
@@ -117,7 +117,7 @@ set stages [list \
     [list "L2 request" "queue to port" \
         {cells u_l2_port.queue[*].word*} {ports l2_req_*}] \
     [list "bank address and enables" "hit and way register to macros" \
-        {} [list pins $data_macros {[acw][de]_in*}]] \
+        {} [list pins $data_macros {[acw]*[er]_in*}]] \
     [list "walk indices" "tag macros to walk" \
         [list pins $tag_macros clk] {cells u_acquire_walk.*}] \
     [list "walk indices" "walk to region copies" \

@@ -57,7 +57,7 @@ clock_tree_synthesis \
 # The lead is useful skew: it cuts the hold padding at the SRAM inputs (50 ps
 # at every corner) and gives the read paths time, while the write paths have
 # setup slack to spare.
-set macro_lead   30
+set macro_lead   50
 set macro_reach  40
 set macro_buffer BUFx12_ASAP7_75t_L
 set buffer_delay 35
@@ -159,11 +159,12 @@ detailed_placement
 # -----------------------------------------------------------------------------
 # Scan order by clock leaf
 # -----------------------------------------------------------------------------
-# A shift link between flops of two leaf buffers carries their skew and the
-# derates of both branches, and nearly every shift hold miss is such a link.
-# Within each run of direct links, the flops are regrouped by leaf in the
-# order the chain first reaches each leaf. The run's ends stay, and a run
-# keeps its order if a new link would have to cross a macro.
+# A shift link between flops of two leaves carries their skew and the
+# derates of both branches, and every shift hold miss is such a link. Each
+# chain's flops are regrouped by leaf, and the groups are ordered so that
+# links run to leaves clocked no later where that costs little wire. The
+# chain's ends stay, and no new link crosses a macro where another group
+# can be taken.
 source flow/scan.tcl
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -181,88 +182,143 @@ proc leaf_net {inst} {
     [$inst findITerm CLK] getNet
 }
 
-# The flop whose SI the net drives directly, if exactly one does
+# Arrival at the driver of a leaf net, kept once taken
+proc leaf_arrival {net} {
+    global leaf_arrivals
+    set name [$net getName]
+    if {![info exists leaf_arrivals($name)]} {
+        set driver [driver_of $net]
+        set arrival ""
+        if {$driver ne ""} {
+            set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        }
+        if {$arrival eq ""} { error "cts: no clock arrival at the driver of $name" }
+        set leaf_arrivals($name) $arrival
+    }
+    return $leaf_arrivals($name)
+}
+
+# The flop whose SI the net reaches, directly or through the buffers and
+# inverter pairs that placement repair put on the link, if exactly one does
 proc next_flop {net} {
     set found {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [$iterm getInst] }
+    set pending [list $net]
+    set seen 0
+    while {[llength $pending] && [incr seen] < 64} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
     }
     expr {[llength $found] == 1 ? [lindex $found 0] : ""}
 }
 
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+
 set links_before 0
 set links_after 0
+set links_later 0
 set kept 0
+set lateness_price 3.0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    # Flops of the chain, cut into runs joined by direct QN to SI links
+    # Flops of the chain in shift order
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set runs {}
     set run {}
-    set guard 0
-    while {$net ne "NULL" && [incr guard] < 100000} {
+    while {$net ne "NULL" && [llength $run] < 100000} {
         set flop [next_flop $net]
-        if {$flop eq ""} {
-            # The link passes a buffer: follow the buffer and start a new run.
-            set next ""
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                    set next [[$inst findITerm Y] getNet]
-                }
-            }
-            if {$next eq "" || $next eq "NULL"} break
-            if {[llength $run]} { lappend runs $run }
-            set run {}
-            set net $next
-            continue
-        }
+        if {$flop eq ""} break
         lappend run $flop
         set net [[$flop findITerm QN] getNet]
     }
-    if {[llength $run]} { lappend runs $run }
+    if {[llength $run] != [expr {$scan_flops / $scan_chains}] && [llength $run] != [expr {$scan_flops / $scan_chains + 1}]} {
+        error "cts: chain $chain walked to [llength $run] flops"
+    }
 
-    foreach run $runs {
-        for {set k 1} {$k < [llength $run]} {incr k} {
-            if {[leaf_net [lindex $run $k]] ne [leaf_net [lindex $run [expr {$k - 1}]]]} { incr links_before }
-        }
-        if {[llength $run] < 4} {
-            for {set k 1} {$k < [llength $run]} {incr k} {
-                if {[leaf_net [lindex $run $k]] ne [leaf_net [lindex $run [expr {$k - 1}]]]} { incr links_after }
-            }
-            continue
-        }
+    for {set k 1} {$k < [llength $run]} {incr k} {
+        if {[leaf_net [lindex $run $k]] ne [leaf_net [lindex $run [expr {$k - 1}]]]} { incr links_before }
+    }
 
-        # Interior flops grouped by leaf, groups in order of first reach
-        set groups {}
-        foreach flop [lrange $run 1 end-1] {
-            dict lappend groups [leaf_net $flop] $flop
-        }
-        set order [list [lindex $run 0]]
-        dict for {leaf members} $groups { lappend order {*}$members }
-        lappend order [lindex $run end]
+    # Interior flops grouped by leaf, each group in chain order
+    set groups [dict create]
+    foreach flop [lrange $run 1 end-1] {
+        dict lappend groups [leaf_net $flop] $flop
+    }
 
-        set clear 1
-        for {set k 1} {$k < [llength $order]} {incr k} {
-            if {[scan_blocked {*}[flop_centre [lindex $order [expr {$k - 1}]]] {*}[flop_centre [lindex $order $k]] $macro_boxes]} {
-                set clear 0
+    # Groups in greedy order from the chain's first flop. The nearest group
+    # comes next, but a leaf clocked later than the current one costs its
+    # lateness at the price below, since its link would need hold padding.
+    set order [list [lindex $run 0]]
+    set remaining [dict keys $groups]
+    while {[llength $remaining]} {
+        set current [lindex $order end]
+        lassign [flop_centre $current] x y
+        set now [leaf_arrival [leaf_net $current]]
+        set ranked {}
+        foreach leaf $remaining {
+            lassign [flop_centre [lindex [dict get $groups $leaf] 0]] next_x next_y
+            set distance [expr {double(abs($next_x - $x) + abs($next_y - $y)) / $dbu}]
+            set lateness [expr {max(0.0, [leaf_arrival $leaf] - $now)}]
+            lappend ranked [list [expr {$distance + $lateness_price * $lateness}] $leaf $next_x $next_y]
+        }
+        set choice ""
+        foreach candidate [lsort -real -index 0 $ranked] {
+            lassign $candidate cost leaf next_x next_y
+            if {![scan_blocked $x $y $next_x $next_y $macro_boxes]} {
+                set choice $leaf
                 break
             }
         }
-        if {!$clear} {
-            set order $run
+        if {$choice eq ""} {
+            set choice [lindex [lsort -real -index 0 $ranked] 0 1]
             incr kept
         }
-        for {set k 1} {$k < [llength $order]} {incr k} {
-            set previous [lindex $order [expr {$k - 1}]]
-            set flop [lindex $order $k]
-            if {[leaf_net $flop] ne [leaf_net $previous]} { incr links_after }
-            set si [$flop findITerm SI]
-            $si disconnect
-            $si connect [[$previous findITerm QN] getNet]
+        lappend order {*}[dict get $groups $choice]
+        set remaining [lsearch -all -inline -not -exact $remaining $choice]
+    }
+    lappend order [lindex $run end]
+
+    for {set k 1} {$k < [llength $order]} {incr k} {
+        set previous [lindex $order [expr {$k - 1}]]
+        set flop [lindex $order $k]
+        if {[leaf_net $flop] ne [leaf_net $previous]} {
+            incr links_after
+            if {[leaf_arrival [leaf_net $flop]] > [leaf_arrival [leaf_net $previous]]} { incr links_later }
         }
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect [[$previous findITerm QN] getNet]
     }
 }
-puts "cts: shift links between leaves $links_before before, $links_after after; $kept runs kept their order"
+puts "cts: shift links between leaves $links_before before, $links_after after ($links_later to a later leaf); $kept macro crossings"
+
+# Buffers and inverters that only carried a link are left without loads.
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getBTerms]] ||
+                                  [llength [$output getITerms]] > 1)} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+        set again 1
+    }
+}
+puts "cts: $removed cells without loads removed"
 
 # -----------------------------------------------------------------------------
 # Non-default rule on the trunk
@@ -301,7 +357,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
 
 # Hold ends by kind, before repair
 set reports $flow_dir/reports
@@ -331,11 +386,10 @@ foreach kind [dict keys $kinds] {
 close $report
 puts "cts: hold ends before repair $kinds"
 
-# The kit's delay cells are barred with the other weak cells; hold repair
-# may use them, as one takes the place of several buffers on a scan link.
-set hold_margin 5
+# Setup repair mends hold here too, at ends that miss. Delay cells may pad
+# hold, as one takes the place of several buffers.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -hold_missed_only
 set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------

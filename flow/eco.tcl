@@ -51,7 +51,7 @@ if {$routed_hold < $eco_margin} {
     global_route -start_incremental
 
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin $eco_margin
+    repair_timing -hold -hold_margin $eco_margin -hold_missed_only
     set_dont_use $dont_use_cells
 
     # Only new and resized cells may move.

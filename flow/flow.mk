@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final views equiv picture check_floorplan early clock_report bus_report layer_use check_views FORCE
+.PHONY: synth floorplan place cts route final views equiv picture check_floorplan early clock_report bus_report bus_build hold_report reset_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -124,6 +124,18 @@ clock_report: $(FLOW_DIR)/6_final.odb
 # Routed worst slack of each bus stage of the bus plan
 bus_report: $(FLOW_DIR)/6_final.odb
 	$(LAYOUT) flow/bus_report.tcl
+
+# Repeaters and routed length by layer of each bus stage, beside the plan's
+bus_build: $(FLOW_DIR)/6_final.odb
+	$(LAYOUT) flow/bus_build.tcl
+
+# Hold cells by endpoint class and the corner that asked for them
+hold_report: $(FLOW_DIR)/6_final.odb
+	$(LAYOUT) flow/hold_report.tcl
+
+# Reset registers' fanout, buffer stages and worst slack
+reset_report: $(FLOW_DIR)/6_final.odb
+	$(LAYOUT) flow/reset_report.tcl
 
 # Routed track use over the data macros, held to the plan's M6 estimate
 layer_use: $(FLOW_DIR)/6_final.odb

@@ -40,12 +40,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
 
-# Delay cells may pad hold, as in the clock tree stage.
-set hold_margin 5
+# Hold is padded only at ends that miss the margin. Padding kept in hand at
+# ends that meet it was mostly not needed once the layout was routed.
+set hold_margin 2
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------
