@@ -45,14 +45,13 @@ PY
 rm -rf "$work/in/stages"
 cp -r "$stages" "$work/in/stages"
 
-# An x of the RTL (a read past an array's end) matches any value of the
-# netlist, as the reference's findings ask; with none, the netlist must agree
-# whatever the x holds.
-if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/reference.found"; then
-    golden_x=dont_care
-    echo "equiv: the RTL holds x, see in/reference.found; golden_x: dont_care"
-else
-    golden_x=free
+# The netlist must agree whatever an x of the reference holds (golden_x free),
+# so an x that reaches an output or a macro pin fails the check. Findings of
+# unknowns are printed, since each one has to be shown harmless by the proof.
+unknowns=$(grep -E '^(x|z|undriven|full_case|parallel_case) ' "$work/in/reference.found" || true)
+if [ -n "$unknowns" ]; then
+    echo "equiv: the reference holds unknowns, proved with golden_x: free"
+    sed 's/^/equiv:   /' <<< "$unknowns"
 fi
 
 liberty=$(printf "'%s', " $libraries)
@@ -64,7 +63,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk']
 reset: {rst_n: 0}
@@ -78,5 +77,14 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 YAML
 
+# Only exit 0 is a pass. A proof left undecided (exit 2) fails like a
+# difference.
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+case $status in
+    0) ;;
+    1) echo "equiv: FAIL the netlist differs from the RTL"; exit 1 ;;
+    2) echo "equiv: FAIL the proof is undecided, see report.json"; exit 1 ;;
+    *) echo "equiv: FAIL the check did not run (exit $status)"; exit 1 ;;
+esac
