@@ -102,6 +102,9 @@ Acquire                                    completion at most 140 cycles after a
                                            acceptance in between up to 8 cycles before it
 Partial store                              ``req_ready`` low at the two edges after a store with   4.3
                                            a column word covered in part
+Fill bubbles                               ``req_ready`` low at no more edges than the loads       4.1, 6.4
+                                           that a fill answers, with nothing else in flight
+                                           (directed test)
 L2 order                                   reads and stores leave in acceptance order, stores      6.2
                                            with their line, mask and data and id 0, reads with
                                            the line of a load and a tracker entry below 24
@@ -151,7 +154,9 @@ Run                                     Content
                                         time, a second load near the first fill's arrival, two
                                         fills to one empty set, eight lines through one set,
                                         refills with complementary data, the pseudo-LRU victim of
-                                        every set after each ending of a hit history
+                                        every set after each ending of a hit history, the
+                                        ``req_ready`` bubbles of a fill answering 1 to 6 loads,
+                                        idle and under hits
 ``+test=stores``                        every mask kind on present lines, stores that miss, load
                                         after store and store after load, a store against a
                                         pending fill swept from 6 cycles before to 10 after, a
@@ -320,42 +325,110 @@ A run passes when its last line is ``BENCH PASS``. An error prints
 ``BENCH FAIL`` and a nonzero status. ``+verilator+error+limit+N`` keeps a run
 going past its first errors, and ``+watchdog=N`` changes the limit of edges.
 
-7 Mutants with no effect at the ports
-=====================================
+7 Surviving mutants
+===================
 
-The mutants below survive every run. By the reasoning given for each, none
-changes a response, data, L2 request, forwarded notice, register value or
-stated bound, so no check at the ports can catch it. The reasoning was read
-from the RTL and tried in simulation, and no equivalence proof was run.
+The mutants check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic. Four of them survived every run of section 3
+before the fill bubble test was added to the misses run. That test now
+catches one of them. The other three change the ports only in timing that
+the interface specification leaves free, or only under an L2 that breaks
+its section 6.3, and none of them could be proved equal to the design. They
+stay unclassified survivors, within the bars of the check.
 
-=========================================  ==========================================================
-Mutant                                     Reason
-=========================================  ==========================================================
-``valid_q`` of tracker entry 13 stuck at   A primary entry is freed only by the job that answers its
-1 in its line match                        fill, and its filling mark is set when that fill arrives
-                                           and cleared only when the entry is allocated again. A
-                                           free entry that still matches its old line therefore
-                                           takes no join, and closing or superseding it is undone
-                                           at its next allocation. Only a fill that names an entry
-                                           with no read outstanding, which the L2 must never send,
-                                           could show it.
-``~slot_started`` stuck at 1 in the        Every job of a fill then asks to install. The first
-install hint of a fill job                 install supersedes the fill's own primary, which answers
-                                           last, at its stage 2. A second job waits for the install
-                                           spacing and reaches its tag write in the next cycle, so
-                                           the blocked primary stops it. Joined loads of the fill
-                                           are answered two or three cycles later.
-``job_more`` stuck at 0 in the jobs-       ``req_ready`` rises for one cycle after each placed job,
-waiting term of ``req_ready``              so requests are taken between the jobs of one fill.
-                                           Each job still opens its own bubble and an install keeps
-                                           its spacing from stores and installs, so only the miss
-                                           responses come later.
-``compare2_stamp`` stuck at 0 in the       The pending closing compare only holds back a full
-closing-compare term of the walk           invalidate. A compare of the closing epoch sets no
-                                           flag, and its conflict only asks for the full
-                                           invalidate that is already under way. A compare of the
-                                           new epoch can hold it for at most two cycles, because the
-                                           first notice of a new epoch leaves a cycle with no
-                                           compare. A full-invalidate acquire takes 4 to 8 cycles
-                                           either way.
-=========================================  ==========================================================
+The four mutants are listed below with their number in the mutants report
+and their status.
+
+======  =============================================  ==============  =====================================
+Number  Mutant                                         Status          Evidence
+======  =============================================  ==============  =====================================
+91      ``~slot_started`` stuck at 1 in the install    caught          ``+test=misses``, fill bubbles
+        hint of a fill job
+102     ``job_more`` stuck at 0 in the jobs-waiting    unclassified    timing left free, not equal at
+        term of ``req_ready``                                          ``req_ready``
+95      ``compare2_stamp`` stuck at 0 in the           unclassified    timing left free, not equal at a
+        closing-compare term of the walk                               region copy's write enable
+19      ``valid_q`` of tracker entry 13 stuck at 1     unclassified    seen only with a fill that section
+        in its line match                                              6.3 forbids, not equal with free
+                                                                       inputs
+======  =============================================  ==============  =====================================
+
+The equivalence checks compare the RTL with the synthesized mutant after a
+reset of three cycles, with ``scan_en`` held at 0 and the macros compared at
+their pins. Their commands are kept in ``tools/`` with the other commands of
+the equivalence tool.
+
+7.1 Install hint of a fill job
+------------------------------
+
+With the hint stuck at 1, every job of a fill asks to install. Each job
+after the first then waits for the install spacing from the job before it,
+and ``req_ready`` stays low while it waits. The phase "Bubbles of a fill
+answering 1 to 6 loads" of the misses run holds a fill at the L2 until its
+loads have joined, releases it with nothing else in flight, and requires
+``req_ready`` to be low at no more edges than the loads that the fill answers
+(interface specification, sections 4.1 and 6.4). Each case runs once idle and once
+under a stream of known hits to other sets. The design is low at exactly one
+edge a load in all twelve cases. The mutant is low at 4 edges for two loads
+and at 9 for six, and the run fails at the first of them.
+
+.. code-block:: text
+
+   BENCH ERROR at edge 61702 (56086.664 ns): req_ready low at 4 edges while a fill
+   released at edge 61688 answered 2 loads of line 2006c001594, idle, one bubble a
+   load (4.1, 6.4)
+
+7.2 Jobs-waiting term of ``req_ready``
+--------------------------------------
+
+With ``job_more`` stuck at 0, ``req_ready`` rises for one cycle after each
+placed job, so requests are taken between the jobs of one fill. Under a
+stream of requests a fill still holds ``req_ready`` low at one edge a load.
+With no request waiting, the jobs are placed while ``req_ready`` is high and
+it is low at one edge only. What changes is the order of miss responses
+against later requests, which section 4.2 leaves free, and the place of the
+bubbles, which no rule fixes. Every run passes, and every stated latency and
+bound is unchanged. The equivalence check found a difference at
+``req_ready`` in frame 20, so the mutant is not equal to the design. It can
+be caught only if the specification fixes when the bubbles of one fill are
+opened.
+
+7.3 Closing-compare term of the walk
+------------------------------------
+
+With ``compare2_stamp`` stuck at 0, a result in the second stage of the table
+writer's compare counts as closing by the epoch parity alone. In an even
+epoch a full invalidate can then start while a closing compare is still in
+that stage, and in an odd epoch it waits on a compare of the new epoch. The
+closing compare can only ask for the full invalidate that is already under
+way, so the valid bits and every load stay correct, and only the completion
+of a full-invalidate acquire moves. In the acquires run the acquire accepted
+at edge 677 completes after 6 cycles instead of 7, and the later traffic
+shifts with it. Every run passes and every acquire completes within 140
+cycles. The equivalence check found a difference at the write enable of
+region copy 0 in frame 29, so the mutant is not equal to the design, and
+section 8.2 gives only the upper bound of the completion.
+
+7.4 Line match of tracker entry 13
+----------------------------------
+
+A primary entry is freed only by the job that answers its fill, and its
+filling mark is set when that fill arrives. A free entry 13 that still
+matches its old line therefore takes no join. Its closed and superseded
+marks may still be set, but they are cleared when the entry is allocated
+again, and no job reads them while it is free. The mutant changes the ports
+only when a fill names entry 13 while it has no read outstanding and the
+entry is allocated again before that fill's job is placed. The entry is then
+freed with its filling mark clear, and a later load of the same line joins
+the free entry and sends no read. Section 6.3 does not allow such a fill, so
+the testbench cannot send one. A scratch bench outside the project sent it
+on purpose, from one to three cycles after the load that takes entry 13 was
+accepted. The design then sends a second read for the line after a full
+invalidate, and the mutant sends none and leaves the load unanswered.
+
+The equivalence tool takes no assumption on inputs beyond held constants,
+so it cannot prove the mutant equal under the rules of the L2. With free
+inputs it found a difference at the write enable of tag way 1 in frame 260,
+so the mutant is not equal to the design. The mutant stays unclassified
+because the only stimulus that shows it is one that the specification
+forbids.
