@@ -30,7 +30,7 @@ read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-set eco_margin 3
+set eco_margin 6
 set routed_hold  [sta::worst_slack -min]
 set routed_setup [sta::worst_slack -max]
 puts [format "eco: routed worst slack, setup %.1f ps, hold %.1f ps" $routed_setup $routed_hold]
