@@ -297,17 +297,44 @@ Unit                                   Gated registers
 The notice forward registers, the reset register, the valid bits and the
 control state are not gated.
 
+The tree builder copies each gate towards its registers where the copies can
+be proved equal, so that gated registers are clocked within the tree's skew
+bound of 20 ps of the ungated leaves. Layout F8 holds 219 gates, the 87 of
+the netlist and 132 copies. 129 drive their registers directly, 63 through
+one level of buffers and 27 through two or three.
+
 7.3 Reset
 ---------
 
 ``rst_n`` enters on the south edge and is sampled by one reset register
 there, which is itself not reset. Its output is the synchronous reset of
-all control state and reaches the control flops through a buffered tree
-within one cycle (882 ps before derate). Registers that drive an output
-valid or ready are also ANDed with the reset register, so that no port
-completes a transfer at the edge after reset is sampled. What reset clears,
-and what a reset of the block alone does at each port, is given in the
-interface specification, sections 2.2 and 11.
+all control state and must reach the control flops within one cycle (882 ps
+before derate). Registers that drive an output valid or ready are also ANDed
+with a copy of the reset register for their edge (west, east and north), so
+that no port completes a transfer at the edge after reset is sampled. What
+reset clears, and what a reset of the block alone does at each port, is
+given in the interface specification, sections 2.2 and 11.
+
+The reset register's output has no tree of its own design. Placement and
+timing repair buffer it like any other net with a high fanout, and the reset
+paths meet timing with a wide margin. ``make reset_report``
+(``flow/reset_report.tcl``) gives the result on the final layout, listed
+below for layout F8. Endpoints are the register and macro pins that the
+output reaches, leaves are the logic gates that the buffers drive, and
+stages count buffers and inverters on the longest branch.
+
+=================  =========  =======  ======  ======  ========  =======
+Register           Endpoints  Buffers  Stages  Leaves  Setup SS  Hold FF
+                                                       (ps)      (ps)
+=================  =========  =======  ======  ======  ========  =======
+``rst_n_q``        2,164      46       10      635     +166.2    +22.6
+``rst_n_west_q``   2          0        0       2       +226.8    +19.7
+``rst_n_east_q``   2          0        0       2       +185.2    +16.0
+``rst_n_north_q``  45         1        1       5       +153.3    +22.0
+=================  =========  =======  ======  ======  ========  =======
+
+The 46 cells on ``rst_n_q`` are 24 buffers (BUFx2 to BUFx6f), 20 inverters
+in pairs (INVx1 to INVx6) and 2 HB delay cells from hold repair.
 
 7.4 Scan
 --------
@@ -319,6 +346,12 @@ output and no asynchronous reset, which suits the synchronous reset. Sixteen
 chains are stitched by location after the first global placement, between
 ``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge, with lengths
 within one flop of each other. The macros are not in the chains.
+
+After the clock tree is built, each chain's flops are grouped by clock leaf
+and linked directly from QN to SI. The groups follow one another by distance,
+with a price of 3 um for each ps by which the next leaf is clocked later,
+and no link crosses a macro. Layout F8 has 2,027 links between leaves,
+1,081 of them to a later leaf.
 
 The two modes are listed below.
 
@@ -381,15 +414,21 @@ Hold needs 8 ps of uncertainty at the flops and the macros' 50 ps hold at
 their inputs, at the fast corner with the early derate on the data
 path.
 
-Hold is repaired after the clock tree and after global routing with a 5 ps
-margin, with the kit's HB delay cells allowed. Detailed routing takes a few
-ps of that margin, so the final stage repairs what is left on the routed
-database with a 3 ps margin: the fill is removed, every routed cell is
-locked, delay cells go into the gaps, and only the nets of new or changed
-cells are routed again. The port budgets count from the mean register
-arrival, so each stage reads the constraints again once the tree's wires
-have parasitics. On layout F7 the final stage added 1,815 delay cells and
-took hold from -1.1 ps to +8.5 ps at sign-off.
+Hold is repaired after the clock tree (by the setup repair, which mends
+hold as well), after global routing with a 2 ps margin, and by ECO on the
+routed database with a 6 ps margin, with the kit's HB delay cells allowed.
+Sign-off extracts each corner on its own and reads hold at FF up to 3 ps
+below the flow, which reads one extraction at both corners.
+Only the ends that miss the margin are padded. In the ECO the fill is
+removed, every routed cell is locked, delay cells go into the gaps, and only
+the nets of new or changed cells are routed again. The port budgets count
+from the mean register arrival, so each stage reads the constraints again
+once the tree's wires have parasitics. The SRAM clocks lead the registers'
+mean arrival by 50 ps at SS, which covers part of the macros' hold.
+
+Layout F8 holds 2,226 hold cells, against 10,956 on F7. They are broken
+down by cause in ``runs/hold_repair.rst``, where most of the rest are port
+inputs into registers clocked after the mean.
 
 8.3 Threshold voltage
 ---------------------

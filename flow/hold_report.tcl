@@ -231,10 +231,10 @@ foreach corner {slow fast} {
 # In the summary, fast counts cells that the fast corner alone asked for and
 # slow those that the slow corner asked for too.
 # A tree was asked for by each mode and corner in which one of its endpoints
-# misses hold without it. Trees that only the final margin of 3 ps asked
+# misses hold without it. Trees that only the ECO margin of 6 ps asked
 # for are listed apart; the rest were needed on the estimates of an earlier
 # stage alone.
-set margin 3
+set margin 6
 set classes [dict create]
 foreach tree $trees {
     lassign $tree source sink cells ends head loads
