@@ -67,12 +67,11 @@ structure    the scan stitch left each scan output's     removed at stitching (6
              old net, and 37 inputs are never read       inputs listed with their reason
 drc          grid via stacks from M5 to M8 leave narrow  open, in the pending list
              M6 and M7 pads at each M8 crossing
-gatesim      the acquires run hung on both netlists      the run was rewritten to the
-             while the RTL passed, in a case that held   specification (a full tracker also
-             every tracker entry across an acquire       blocks acquires); on layout F5
-                                                         gatesim passes 20 of 20, and the
-                                                         old form of the run passes too;
-                                                         the cause on F3 was not isolated
+gatesim      the acquires run hung on both netlists in   the run was rewritten to the
+             a case that held every tracker entry        specification (a full tracker also
+             across an acquire. That form hangs on the   blocks acquires); on layout F5
+             RTL too. The bench check of the run had     gatesim passes 20 of 20
+             built an earlier form                       (``acquires_hang_f3.rst``)
 clocks       the port-register audit had not finished    stopped after 66 minutes, open
              after 66 minutes                            in the pending list
 ===========  ==========================================  ===================================

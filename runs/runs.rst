@@ -38,8 +38,9 @@ The records of the runs above are kept beside this table:
 ``tracker_entries.rst`` (P1 to P3), ``first_signoff.rst`` (F1 to F5),
 ``grid_and_hold.rst`` (F6 and F7) and ``signoff_f7.rst`` (the whole
 sign-off run on F7 from a clean checkout), and ``handoff_views.rst`` (the
-hand-off views of F7 and their check) and ``own_check_faults.rst`` (the
-faults planted for the project's own checks). ``signoff.csv`` holds the
+hand-off views of F7 and their check), ``own_check_faults.rst`` (the
+faults planted for the project's own checks) and ``acquires_hang_f3.rst``
+(the hang of the acquires run on F3). ``signoff.csv`` holds the
 figures of the whole run W2 on F7, written by the sign-off command
 (``make signoff SIGNOFF_FLAGS=--record``).
 From F1 on, WNS and hold are sign-off's at SS and FF with extracted

@@ -86,10 +86,7 @@ windows with many shapes, so the windows that no draw took lie mostly over
 the data macros, where the grid and the M5 to M7 routing over the macros
 were not checked by the deck. Four mutants survive, each listed with the
 reasoning that it changes nothing at the ports (`doc/testplan.rst`,
-section 7). An earlier form of the acquires run
-hung on the gate-level netlists of layout F3 but not on the RTL. It passes
-on the netlists of layouts F5 and F7, as does its rewritten form, and the
-cause on F3 was not isolated. Hold cells are about a sixth of the cells
+section 7). Hold cells are about a sixth of the cells
 (10,956), mostly on inputs with a zero minimum delay into registers behind
 clock gates. The outputs of the reset registers are buffered by the flow's
 repair, not by a tree of their own design, and their paths meet timing.
