@@ -13,7 +13,8 @@ Brickwork-L1D design review
 The architecture plan was reviewed against the requirements before design
 work, and the table below keeps each fault found, its severity, the fix now
 in the design plan and the interface specification, and the test or run that
-covers it.
+covers it. Rows S1 to S5 are the cases of the second review, and rows C2 to
+C7 the findings closed at the frozen outline.
 
 ====  ========================================  ========  ============================================  ========================================
 Id    Failing case                              Severity  Fix or reason for none                        Covering test or run
@@ -100,4 +101,43 @@ S5    Hit and notice latencies were counted by  major     One latency rule for e
       already uses the eighth cycle, so the               8, and bus stations are the existing          ``notice_forward_cycles``
       spare stage planned for bus stations                registers of edges 3 to 7 (design plan,       (``+test=latency``, ``+test=workload``)
       does not exist.                                     sections 4 and 10).
+C2    Hold cells were a sixth of the layout     major     Hold is padded only at ends that miss the     make hold_report (in make signoff),
+      (10,956 of 65,281 on F7), most of them              margin, clock gates are copied towards their  sign-off slack of run W5
+      not needed on the routed layout.                    registers with a 20 ps skew bound, each scan
+                                                          chain is ordered whole by clock leaf, and
+                                                          the SRAM clocks lead by 50 ps (design plan,
+                                                          sections 7.2, 7.4 and 8.2). Layout F8 holds
+                                                          2,226 hold cells, each remaining class with
+                                                          its reason in the run record of the hold
+                                                          repair.
+C3    An earlier form of the acquires run hung  minor     The form that hung was edited into the        port traces of the RTL and the F3
+      on the gate-level netlists of layout F3             sources while that sign-off run went on, so   netlists from random starts (run record
+      while the RTL passed, and the cause was             the RTL checks had built an earlier form. It  of the F3 hang); gatesim of run W5
+      not found.                                          holds every tracker entry across an acquire,
+                                                          which a full tracker must refuse (interface
+                                                          specification, section 4.1), and it hangs on
+                                                          the RTL too. The netlists agree with the RTL
+                                                          at every cycle. Nothing changes in the
+                                                          design or the flow, and whole runs start
+                                                          from a clean checkout.
+C4    Four mutants survived, each argued        minor     A phase of the misses run requires one        +test=misses (fill bubbles), sign-off
+      without a proof.                                    bubble per load that a fill answers and       mutants of run W5, equivalence runs kept
+                                                          kills the install-hint mutant. The            with the tools
+                                                          equivalence tool found the other three not
+                                                          equal to the design. They change only timing
+                                                          that the specification leaves free, or need
+                                                          a fill that the L2 must never send, and stay
+                                                          listed as survivors (test plan, section 7).
+C5    The equivalence check in CI let an        minor     The check proves the netlist equal whatever   make equiv in CI, planted unknown caught
+      unknown of the RTL match any value of               an unknown holds, and fails on an undecided   as a failure
+      the netlist.                                        proof. The RTL's one reported unknown cannot
+                                                          be read, so the RTL is unchanged (run record
+                                                          of the unknowns and the strict proof).
+C6    The plan described a buffered reset       minor     The plan describes what is built, with its    make reset_report (in make signoff)
+      tree, while the layout has the buffering            fanout, stages and worst slack at SS and FF
+      of placement and timing repair.                     (design plan, section 7.3).
+C7    The bus plan gave planned repeaters and   minor     Section 10 lists the repeaters, their places  make bus_build and make bus_report (in
+      layers, and the placed repeaters were               and the routed layers of each stage beside    make signoff); bus_report's store-port
+      not compared with it.                               the plan's, and says which stands where they  and bank-address patterns fixed
+                                                          differ (design plan, section 10).
 ====  ========================================  ========  ============================================  ========================================
