@@ -627,7 +627,8 @@ the typical corner with the workload's power.
 Every bus longer than 100 um has the stations, layers and repeaters listed
 below. A station is a pipeline register that the architecture already has,
 and no bus gains a stage. Lengths are planned from the floorplan in section
-9.2, and the routed worst slack of each stage is listed in section 10.1.
+9.2. The routed worst slack of each stage is listed in section 10.1, and the
+stations, repeaters and layers that the layout holds in sections 10.2 to 10.4.
 
 =====================  =====  ==================================  ===============  ==============  ==============
 Bus                    Bits   Stations (edge or register, place)  Longest hop      Layers          Repeaters
@@ -656,54 +657,294 @@ notice forward         37     three forward registers             about 70 um   
 
 The bank address (row, bank and column enables, about 30 signals) has no
 station between edge 2 and edge 3, because the way is known only at edge 2
-and the bank is read at edge 3. It must cross the array in one cycle within 832 ps before derate, with its
+and the bank is read at edge 3. It must cross the array in one cycle within
+832 ps before derate, with its
 fan-out to sixteen macros buffered in the four channels. The read-data hop
 from edge 4 to edge 5 is the longest wide hop and has 882 ps before derate.
 
 10.1 Routed slack by stage
 --------------------------
 
-The worst slack of each stage on the final layout of run F7 is listed
-below, as ``make bus_report`` (``flow/bus_report.tcl``) reports it from the
-flow's own extraction: setup at SS and hold at FF, in the ``func`` mode,
-with the derates and uncertainties of the constraints. A stage runs from the
+The worst slack of each stage on layout F8 is listed below, as
+``make bus_report`` (``flow/bus_report.tcl``) reports it from the flow's own
+extraction: setup at SS and hold at FF, in the ``func`` mode, with the
+derates and uncertainties of the constraints. A stage runs from the
 registers, macro pins or ports of its first station to those of the next.
-The bank address and the region copies' address are timed from every start
-that reaches the macro pins. Sign-off's worst slack on the same layout is
-+62.8 ps for setup and +8.5 ps for hold, so none of these stages is the
-block's worst path.
+The bank address (the data macros' ``addr_in``, ``ce_in`` and ``we_in``) and
+the region copies' address are timed from every start that reaches the macro
+pins. The sign-off command's slack check reads +36.5 ps of setup and +3.2 ps
+of hold as the worst slack of the same layout.
 
 =============================  =======================================  ======  =========  ========
 Bus                            Stage                                    Ends    Setup      Hold
                                                                                 (ps)       (ps)
 =============================  =======================================  ======  =========  ========
-store data and mask            port to request register                 576     +135.1     +31.6
-store data and mask            request register to station              576     +509.5     +15.7
-store data and mask            station to pair channel                  576     +652.6     +17.5
-store data and mask            pair channel to macros                   1,024   +295.3     +18.2
-fill data                      fill slot to macros                      1,024   +464.2     +13.6
-fill response                  fill slot to column read register        512     +628.5     +17.4
-read data                      macros to column read register           512     +488.6     +150.9
-read data                      column read register to crossbar input   513     +488.4     +16.1
-read data                      crossbar input to crossbar output        513     +235.4     +15.7
-read data                      crossbar output to response register     512     +694.0     +12.0
-read data                      response register to port                512     +329.9     +20.3
-lane selects and response tag  request register to crossbar             128     +614.7     +16.7
-L2 request                     queue to port                            626     +217.6     +5.5
-bank address and enables       to the data macros                       1,056   +164.7     +13.6
-walk indices                   tag macros to walk                       570     +113.0     +156.2
-walk indices                   to the region copies                     32      +341.5     +19.6
-notice forward                 port to first register                   37      +123.5     +28.2
-notice forward                 first to second register                 37      +542.0     +29.0
-notice forward                 second to third register                 37      +746.0     +13.3
-notice forward                 third register to port                   37      +223.3     +17.0
+store data and mask            port to request register                 576     +147.9     +7.2
+store data and mask            request register to station              576     +500.9     +6.5
+store data and mask            station to pair channel                  576     +660.6     +6.2
+store data and mask            pair channel to macros                   1,024   +306.7     +13.6
+fill data                      fill slot to macros                      1,024   +444.5     +6.4
+fill response                  fill slot to column read register        512     +604.1     +7.9
+read data                      macros to column read register           512     +547.6     +140.3
+read data                      column read register to crossbar input   513     +472.5     +7.3
+read data                      crossbar input to crossbar output        513     +245.1     +17.7
+read data                      crossbar output to response register     512     +674.7     +6.4
+read data                      response register to port                512     +271.1     +24.9
+lane selects and response tag  request register to crossbar             128     +601.3     +7.6
+L2 request                     queue to port                            626     +169.0     +21.0
+bank address and enables       to the data macros                       160     +180.8     +19.4
+walk indices                   tag macros to walk                       570     +129.6     +149.4
+walk indices                   to the region copies                     32      +281.1     +22.2
+notice forward                 port to first register                   37      +144.2     +11.7
+notice forward                 first to second register                 37      +553.8     +24.0
+notice forward                 second to third register                 37      +741.0     +7.4
+notice forward                 third register to port                   37      +166.5     +55.6
 =============================  =======================================  ======  =========  ========
 
-Every stage meets setup and hold. The narrowest are the tag macros' read
-into the walk (+113.0 ps) and the store data from the ports (+135.1 ps,
-most of which the port budget takes). The bank address crosses the array in
-one cycle with +164.7 ps. The repeaters are those that the flow's repair
-placed, and their places were not compared with the plan's.
+Every stage meets setup and hold. The narrowest setup is on the tag macros'
+read into the walk (+129.6 ps), followed by the notice and store inputs from
+their ports (+144.2 ps and +147.9 ps). The bank address crosses the array in
+one cycle with +180.8 ps. No stage comes within 90 ps of the block's worst
+setup.
+
+The narrowest hold is on the store data from the station to the pair channel
+(+6.2 ps). Nine stages hold between +6.2 ps and +7.9 ps, just above the
+6 ps margin of the hold ECO, because hold repair pads only the ends that
+miss it (section 8.2). Sign-off reads hold at FF up to 3 ps below the flow,
+so these stages may come as close as about +3 ps there, next to the block's
+worst of +3.2 ps.
+
+10.2 Stations as built
+----------------------
+
+Layout F8 is read by ``make bus_build`` (``flow/bus_build.tcl``), which
+takes the final database and writes ``reports/bus_build.rpt``, with every
+cell it counts in ``reports/bus_build_cells.rpt``. The regions are those of
+section 9.2, bounded by the placed macros. A cell belongs to the region that
+holds its centre. The region copies take precedence over the request band
+where the two overlap, and a copy channel is the 6 um channel of a pair of
+copies. The north band runs east of the region copies above the array.
+
+The stations' registers are placed as listed below, against the places of
+section 10 and section 4.1.
+
+============================  ===============  ==========================================
+Station (registers)           Planned          As built
+============================  ===============  ==========================================
+request register, data and    request band     north band 310, region cluster 84,
+mask (576)                                     request band 77, pair channels 39, south
+                                               band 30, beside tags 25, copy channels 11
+store station (576)           east side of     north band 457, pair channels 94, region
+                              request band     cluster 18, copy channels 6, beside tags 1
+channel store register        pair channel     north band 464, pair channels 95, region
+(576)                                          cluster 17
+fill slot data (1,024)        north band       pair channels 687, north band 337
+column read register (512)    pair channel     pair channels 404, north band 108
+crossbar input (513)          east band        north band 306, pair channels 144, east
+                                               band 61, south band 2
+crossbar output (513)         east band        east band 512, north band 1
+response register (512)       east band        east band 512
+lane registers (128)          request band     north band 127, south band 1
+L2 request queue (2,496)      north band       north band 2,485, region cluster 11
+walk registers (570)          request band     copy channels 204, request band 163,
+                                               region cluster 95, beside tags 91, others
+                                               17
+notice forward registers      request band     first: request band 21, copy channels 16.
+(37 each)                                      second and third: request band 36, beside
+                                               tags 1
+============================  ===============  ==========================================
+
+Where a station is built away from its planned place, the built place
+stands, as follows.
+
+* The store path's registers stand near the columns. The request register
+  and the store station lie mostly in the north band (310 and 457 of 576)
+  instead of in the request band and at its east side. The channel store
+  register also lies mostly in the north band (464 of 576), with 95 in the
+  pair channels.
+* The fill slots stand mostly in the pair channels (687 of 1,024) rather
+  than in the north band under their pins.
+* The crossbar input register stands in the north band and the pair
+  channels (450 of 513), so the crossbar itself, not the hop from the column
+  read register, spans the array.
+* The lane registers stand in the north band instead of the request band.
+* The walk registers lie mostly in the copy channels, the region cluster and
+  beside the tags (390 of 570), with 163 in the request band.
+* The first forward register has 16 of its 37 bits in the copy channels.
+
+The column read register (404 of 512 in the pair channels), the L2 queue,
+the crossbar output and response registers, and the second and third
+forward registers stand where the plan puts them.
+
+10.3 Repeaters as built
+-----------------------
+
+A stage's nets are those on a path from its first station to the next,
+through logic but not through registers or macros, and its cells are those
+that drive these nets. Repeaters are the buffers and inverters that the
+layout steps added, as named by setup repair (``rebuffer``), slew repair
+(``load_slew``, ``remap``) and port buffering (``input``, ``output``,
+``port_buffer``). A repeater that a later step resized to an HB delay cell
+keeps its name and is counted as a repeater. Hold delay cells are the cells
+that hold repair added, which are named ``hold``, and are counted apart. The
+inverters from synthesis count as logic. A cell on the write data after the
+column write multiplexer serves both the store and the fill stage, and one
+before the column read register both the fill response and the read stage.
+Such a cell is counted in each stage.
+
+The repeaters and hold cells of each stage are listed below, beside the
+plan's repeater places. Sizes give the three most common cells.
+
+======================================  ==============  ===================================  ===============================  ==============================
+Stage                                   Planned         Repeaters built                      Placed                           Hold cells
+======================================  ==============  ===================================  ===============================  ==============================
+store, port to request register         pair channels   938: INVx1 276, BUFx2 265, HB1xp67   request band 541, north band     151: request band 90, north
+                                                        192 (464 port buffers)               236, region cluster 62, others   band 34, others 27
+                                                                                             99
+store, request register to station      pair channels   72: BUFx2 22, INVx2 12, BUFx3 12     north band 26, south band 23,    44: north band 31, pair
+                                                                                             pair channels 12, others 11      channels 13
+store, station to pair channel          pair channels   none                                 \-                               182: north band 151, region
+                                                                                                                              cluster 17, pair channels 14
+store, pair channel to macros           pair channels   45: INVx1 35, BUFx2 5, HB1xp67 3     north band 30, pair channels 15  91: pair channels 91
+fill data, slot to macros               north band,     none                                 \-                               91: pair channels 91
+                                        pair channels
+fill response, slot to column register  north band,     none                                 \-                               none
+                                        pair channels
+read, macros to column register         pair channels   none                                 \-                               none
+read, column register to crossbar       pair channels   121: BUFx2 41, INVx1 27, BUFx3 21    pair channels 82, north band 39  5: pair channels 5
+read, crossbar input to output          pair channels   1,315: INVx1 672, BUFx2 186, INVx2   north band 666, east band 422,   none
+                                                        185                                  pair channels 217, south
+                                                                                             band 10
+read, crossbar output to response       pair channels   1: INVx1                             east band 1                      none
+read, response register to port         pair channels   512: HB1xp67 (port buffers)          east band 512                    none
+lane selects, to crossbar               request band,   10: INVx1 8, BUFx3 1, HB1xp67 1      north band 9, south band 1       27: north band 27
+                                        pair channels
+L2 request, queue to port               north band      624: HB1xp67 619, BUFx2 5 (port      north band 621, region cluster   none
+                                                        buffers)                             3
+bank address, to data macros            pair channels   121: INVx1 29, BUFx3 23, BUFx2 20,   pair channels 78, north band 43  none
+                                                        up to BUFx16f
+walk, tag macros to walk                request band    30: INVx1 18, BUFx2 5, INVx2 3       request band 30                  none
+walk, to region copies                  request band    19: INVx2 5, BUFx2 3, BUFx3 3, up    request band 18, copy channels   38: copy channels 38
+                                                        to BUFx10                            1
+notice, port to first register          request band    37: BUFx2 20, HB1xp67 16, HB2xp67 1  copy channels 19, region         58: copy channels 31, request
+                                                        (port buffers)                       cluster 14, request band 4       band 27
+notice, first to second register        request band    49: INVx2 16, BUFx3 12, INVx3 10     request band 43, copy channels   none
+                                                                                             6
+notice, second to third register        request band    none                                 \-                               none
+notice, third register to port          request band    37: HB1xp67 (port buffers)           request band 36, south band 1    none
+======================================  ==============  ===================================  ===============================  ==============================
+
+Across the twenty stages the layout holds 3,931 repeaters and 596 hold
+cells, each counted once. The 91 hold cells before the macros' write data
+are shared by the store and fill stages. The block holds 2,226 hold cells
+in all.
+
+Where the plan and the layout differ, the layout stands, as follows.
+
+* Store data and mask. No repeater was planned outside the pair channels,
+  but the long hop is now the one from the west pins to the spread request
+  register, with 474 repair repeaters beside the 464 port buffers. The port
+  buffers stand in the request band, and about half of the repair repeaters
+  (236) in the north band. The request register to station hop carries 72
+  repeaters and the station to pair channel hop none. Of the 45 repeaters
+  before the macros, 15 are in the pair channels as planned and 30 in the
+  north band above them. The four hops also carry 151, 44, 182 and 91 hold
+  cells, which the plan does not show.
+* Fill data and fill response. Repair placed none of the north band and
+  channel repeaters that the plan gives these buses. The fill slots stand in
+  the pair channels and just above them, and the longest net is 65.8 um.
+  Hold repair added 91 delay cells in front of the macros' write data, all
+  in pair channel 0 and all shared with the store stage, and none in front
+  of the column read register.
+* Read data. The column read register to crossbar hop has 121 repeaters, 82
+  of them in the pair channels as planned, and 5 hold cells. The crossbar,
+  planned inside the east band without repeaters, spreads over the north
+  band and holds 1,315 repeaters (666 in the north band, 422 in the east
+  band). The 512 cells in the east band after the response register are the
+  port's output buffers, all HB1xp67 delay cells. No other read stage has
+  hold cells.
+* Lane selects and response tag. The registers (127 of 128) and 9 of the 10
+  repeaters stand in the north band, not in the request band or the
+  channels, with 27 hold cells beside them.
+* L2 request. The 624 repeaters are the port's output buffers, 621 of them
+  in the north band as planned.
+* Bank address and enables. Of 121 repeaters, 78 stand in the pair channels
+  as planned, 68 of them in pairs 1 and 2, and 43 in the north band. The
+  stage has no hold cells.
+* Walk indices. Both stages have their repeaters in the request band as
+  planned, except one in a copy channel. The region copies' address also
+  has 38 hold cells in the copy channels.
+* Notice forward. The second and third registers and 43 of the 49 repeaters
+  between the first and second stand in the request band as planned. The
+  first register and the port buffers (17 of them HB delay cells) lie
+  partly in the copy channels and the region cluster, under the ``ntc_in_``
+  pins, and 58 hold cells follow the port, 31 in the copy channels and 27
+  in the request band.
+
+10.4 Layers as built
+--------------------
+
+The routed length of each stage's nets on each layer is listed below in um,
+beside the layers that the plan gives the bus. The length is that of the
+whole nets, so a station's outputs include their scan links. M2 and M3 carry
+the pin access and short local hops of every stage. No stage uses M1, M8 or
+M9. The share on the plan's layers is taken of the total.
+
+======================================  ========  =======  =======  =======  =======  =======  =======  ========  =======
+Stage                                   Plan           M2       M3       M4       M5       M6       M7     Total  On plan
+======================================  ========  =======  =======  =======  =======  =======  =======  ========  =======
+store, port to request register         M4, M6      4,715    3,085   12,690    6,595   31,172    5,515    63,771    68.8%
+store, request register to station      M4, M6      4,750    2,469   14,464    3,503   13,348    1,789    40,322    69.0%
+store, station to pair channel          M4, M6      1,151    1,512      925      288      176        4     4,056    27.1%
+store, pair channel to macros           M4, M6      2,220   12,710    2,721   21,818    1,846    9,755    51,069     8.9%
+fill data, slot to macros               M5, M7      2,137    9,872    2,008   11,527      782    7,003    33,328    55.6%
+fill response, slot to column register  M5, M7      1,614    6,219    1,254    1,489      143        2    10,720    13.9%
+read, macros to column register         M6            313    4,236    2,314   27,306      823    7,201    42,193     1.9%
+read, column register to crossbar       M6          3,425    3,553    6,745    4,432   14,864      526    33,546    44.3%
+read, crossbar input to output          M6          9,532    7,736   18,772    5,382   16,697    1,751    59,870    27.9%
+read, crossbar output to response       M6          1,191      958    3,191      199      253        0     5,792     4.4%
+read, response register to port         M6          1,566      817    2,073       62      160        1     4,678     3.4%
+lane selects, to crossbar               M6            304      478      353      351       12        0     1,498     0.8%
+L2 request, queue to port               M5, M7        899    4,876    1,612      874      371       81     8,713    11.0%
+bank address, to data macros            M4, M6        999    1,487    1,677    2,121    4,624      990    11,897    53.0%
+walk, tag macros to walk                M5, M7        988    2,397    1,473    5,661    1,218    2,051    13,788    55.9%
+walk, to region copies                  M5, M7        211      299      205      446      431      377     1,968    41.8%
+notice, port to first register          M5, M7         31      366      121    1,223       61      414     2,216    73.9%
+notice, first to second register        M5, M7        172      565      407      974      139      944     3,202    59.9%
+notice, second to third register        M5, M7         44      138       17        0        0        0       199     0.0%
+notice, third register to port          M5, M7         49      346       81      935       35      285     1,731    70.5%
+======================================  ========  =======  =======  =======  =======  =======  =======  ========  =======
+
+M4 and M6 run east-west and M5 and M7 north-south. The router chose the
+layers by direction, so a stage follows the plan where its long run has the
+planned direction. Where the routed layers differ from the plan, the routed
+layers stand, as follows.
+
+* Store data and mask. The two hops from the west pins to the station run
+  east-west on M6 and M4 (69% each) as planned, although M4 carries more
+  than the channels alone would need (12,690 um and 14,464 um). The hop from
+  the station to the channel register is short and local (4,056 um in all).
+  The last hop into the macros runs north-south from the north band down the
+  channels, on M5, M3 and M7, and only 9% lies on M4 and M6.
+* Fill data. Over half the length (56%) is on M5 and M7 as planned, and M3
+  takes most of the rest. The fill response hops are short, mostly on M3
+  and M2 (14% on M5 and M7).
+* Read data. The hop from the column read register to the crossbar uses M6
+  for 44% and M4 for 20%. The macros' read runs north-south to the column
+  read register, on M5 (65%) and M7, not on M6. The crossbar uses M4 a
+  little more than M6 (18,772 um against 16,697 um). The two stages in the
+  east band use M4 more than any other layer.
+* Lane selects and response tag. The 1,498 um of routing are local, and
+  only 12 um lie on M6.
+* L2 request. The queue sits under the pins, so the nets are short and M3
+  carries 56% of them. M5 and M7 take 11%.
+* Bank address and enables. 53% lies on M4 and M6, M6 alone 39%, as
+  planned. M5 takes 18% for the drop to the two bank rows.
+* Walk indices. 56% of the walk's read and 42% of the region copies'
+  address lie on M5 and M7, and M6 takes 22% of the latter.
+* Notice forward. The port and forward hops use M5 and M7 for 60% to 74%
+  as planned. The second to third register hop is local (199 um) and lies
+  almost wholly on M2 to M4.
 
 11 Verification and sign-off
 ============================
