@@ -33,4 +33,4 @@ test: function place equiv early check_floorplan
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) check_floorplan clock_report bus_report bus_build hold_report reset_report layer_use scan-shift reset-x netlist-latency check_views
+	$(MAKE) check_floorplan clock_report bus_report bus_build hold_report reset_report port_report layer_use scan-shift reset-x netlist-latency check_views

@@ -98,6 +98,37 @@ should deliver it with its own skew budget. The port budgets of the
 interface specification, section 12, count from the mean arrival at the
 block's port registers, which the timing views already include.
 
+4.1 Port budgets as timed
+-------------------------
+
+Each port group is timed against the external delay of the interface
+specification, section 12, counted from the mean arrival at the block's
+registers, with a minimum delay of 0. The written SDC names the register
+that stands for the mean. The worst slack of each group on layout F8 is
+listed below, from ``make port_report`` on the flow's own extraction in the
+``func`` mode.
+
+======  =========  =====  ========  ========  =======
+Edge    Direction  Ports  External  Setup SS  Hold FF
+                          (ps)      (ps)      (ps)
+======  =========  =====  ========  ========  =======
+west    in         699    365       +76.9     +5.9
+west    out        1      365       +160.1    +90.7
+east    out        523    410       +142.2    +31.3
+north   in         557    500       +35.9     +6.2
+north   out        627    500       +107.8    +19.9
+south   in         51     455       +91.4     +14.1
+south   out        70     455       +153.1    +21.6
+======  =========  =====  ========  ========  =======
+
+The north inputs hold the block's worst setup path (``l2_link_ack`` to the
+link state). Inputs meet hold by padding inside the block, so a parent that
+keeps each neighbour's launch at or after the block's mean arrival needs no
+hold cells at these ports.
+
+4.2 Reset and scan
+------------------
+
 ``rst_n`` is synchronous and active low, and must be held low for at least
 three cycles at power-up with ``ntc_in_valid`` low. ``scan_en`` must be held
 low outside scan shift. The 16 scan chains run from ``scan_in[15:0]`` to
@@ -124,3 +155,17 @@ The block meets hold at FF with +8.5 ps (run W2) against its own clock pin.
 Hold at the ports depends on the parent's clock arrival at ``clk`` relative
 to its neighbours' launching registers, and is checked at the parent with
 the fast view.
+
+7 Known limits
+==============
+
+The views carry the limits of the sign-off that they come from:
+
+* The SRAM macros have typical timing views only. Every path through a
+  macro is derated by 10% at every corner and is an estimate.
+* The macros have no power views, so the block's power and IR drop use the
+  macro powers of the specification and are estimates.
+* The DRC deck of the sign-off command ran on windows that it drew, not on
+  the whole die (run record of the whole sign-off run on F8).
+* The views were checked against each other and the netlist, and were not
+  read by a parent design.

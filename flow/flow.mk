@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final views equiv picture check_floorplan early clock_report bus_report bus_build hold_report reset_report layer_use check_views FORCE
+.PHONY: synth floorplan place cts route final views equiv picture check_floorplan early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -132,6 +132,10 @@ bus_build: $(FLOW_DIR)/6_final.odb
 # Hold cells by endpoint class and the corner that asked for them
 hold_report: $(FLOW_DIR)/6_final.odb
 	$(LAYOUT) flow/hold_report.tcl
+
+# Worst slack of each port group
+port_report: $(FLOW_DIR)/6_final.odb
+	$(LAYOUT) flow/port_report.tcl
 
 # Reset registers' fanout, buffer stages and worst slack
 reset_report: $(FLOW_DIR)/6_final.odb
