@@ -29,6 +29,7 @@ F5    189bfd3      current RTL                   routed     +60.3   0    +4.2   
 F6    4f8d6bf      M6 and M7 grid straps         routed     +56.4   0    -13.4  0         -    56% of 43,653 um2
 F7    4f8d6bf      routed port budgets, hold     sign-off   +62.8   0    +8.5   0         0    56% of 43,653 um2
                    ECO
+F8    4f8d6bf      hold repair at its cause      sign-off   +36.5   0    +3.2   0         0    55% of 43,653 um2
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records
@@ -36,13 +37,16 @@ F7    4f8d6bf      routed port budgets, hold     sign-off   +62.8   0    +8.5   
 
 The records of the runs above are kept beside this table:
 ``tracker_entries.rst`` (P1 to P3), ``first_signoff.rst`` (F1 to F5),
-``grid_and_hold.rst`` (F6 and F7) and ``signoff_f7.rst`` (the whole
-sign-off run on F7 from a clean checkout), and ``handoff_views.rst`` (the
+``grid_and_hold.rst`` (F6 and F7), ``signoff_f7.rst`` (the whole
+sign-off run on F7 from a clean checkout), ``handoff_views.rst`` (the
 hand-off views of F7 and their check), ``own_check_faults.rst`` (the
-faults planted for the project's own checks) and ``acquires_hang_f3.rst``
-(the hang of the acquires run on F3). ``signoff.csv`` holds the
-figures of the whole run W2 on F7, written by the sign-off command
-(``make signoff SIGNOFF_FLAGS=--record``).
+faults planted for the project's own checks), ``acquires_hang_f3.rst``
+(the hang of the acquires run on F3), ``equivalence_unknowns.rst`` (the
+unknowns of the RTL and the strict equivalence proof), ``hold_repair.rst``
+(the hold cells of F7 by cause, trials H0 to H13 and layout F8) and
+``signoff_f8.rst`` (the whole sign-off run W5 on F8). ``signoff.csv``
+holds the figures of the whole run W5 on F8, written by the sign-off
+command (``make signoff SIGNOFF_FLAGS=--record``).
 From F1 on, WNS and hold are sign-off's at SS and FF with extracted
 parasitics, overflow is global routing's, and DRC counts the deck's markers
 in the checked windows (the router's own checker found none).
