@@ -54,13 +54,14 @@ view to be below the slow view's.
 The views include the block's clock tree. Clock-to-output arcs run from the
 ``clk`` pin through the tree to the port, and the setup and hold arcs of the
 inputs allow for it. The insertion delay that the views state is given below
-for the sharpest clock edge in their tables.
+for the sharpest clock edge in their tables, from the views of layout F8
+written in run W5.
 
 =========  ==============  ==============
 Corner     Early (ps)      Late (ps)
 =========  ==============  ==============
-SS         212.5           278.95
-FF         128.3           170.23
+SS         240.21          318.44
+FF         148.77          197.14
 =========  ==============  ==============
 
 The macros' own timing views are typical only and are derated by 10% in the
@@ -142,16 +143,16 @@ have an inverting output, so a chain inverts once for each flop.
 height of the core, each net's straps 10.8 um apart and between the other's.
 The parent connects them on M9. The block's static drop, fed at these
 straps, is 1.01% on VDD and 1.15% on VSS of 0.70 V at the typical corner
-(run W2, with the macro powers of the specification, an estimate). The drop
+(run W5, with the macro powers of the specification, an estimate). The drop
 of the parent's grid to these straps adds to it, so the parent must stay
 within 1.99% on VDD and 1.85% on VSS to keep the whole within the
-specification's 3%. The block draws 157.8 mW at the typical corner on the
-sustained workload (run W2), of which 135.0 mW is the macros' estimate.
+specification's 3%. The block draws 157.6 mW at the typical corner on the
+sustained workload (run W5), of which 135.0 mW is the macros' estimate.
 
 6 Hold at the parent
 ====================
 
-The block meets hold at FF with +8.5 ps (run W2) against its own clock pin.
+The block meets hold at FF with +3.2 ps (run W5) against its own clock pin.
 Hold at the ports depends on the parent's clock arrival at ``clk`` relative
 to its neighbours' launching registers, and is checked at the parent with
 the fast view.
