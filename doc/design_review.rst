@@ -69,7 +69,7 @@ R10   The outline used the macros' Liberty      minor     The outline is derived
       utilization was 52.6%, not 52%.
 R11   Read data was planned east over the       minor     East-west buses use M6 over the macros and    floorplan check script, routing layers,
       macros on M5 to M7, but M5 and M7 are               M4 and M6 in the channels. North-south        ``make layer_use`` (routed M6 use over
-      vertical, and only M6 runs east-west                slices use M5 and M7.                         the data macros, 15.6% on layout F7,
+      vertical, and only M6 runs east-west                slices use M5 and M7.                         the data macros, 15.7% on layout F8,
       there.                                                                                            bound 50%)
 R12   The acquire budget left about 8 cycles    minor     6 cycles of start, 128 of sweep and 6 for     ``+test=acquires`` (24 acquires under
       beyond the sweep where 12 were                      the walk pipeline and the completion (design  one notice a cycle), figure

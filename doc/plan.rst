@@ -561,8 +561,8 @@ of its M6 tracks. East-west buses use M4 and M6 in the channels and bands,
 and north-south slices use M5 and M7.
 
 The routed use over the sixteen data macros' outlines, measured by
-``flow/layer_use.py`` on the final DEF of run F7, is 15.6% of the M6 tracks,
-3.6% of M7 and 7.2% of M5, well below the estimate: the store slices and the
+``flow/layer_use.py`` on the final DEF of layout F8 (run W5), is 15.7% of
+the M6 tracks, 4.5% of M7 and 8.0% of M5, well below the estimate: the store slices and the
 read slices mostly cross at the north and south edges of the array and in the
 pair channels instead of over the macros.
 
@@ -994,6 +994,14 @@ latencies and bandwidth                final netlist                     section
 routed slack of each bus stage         routed block                      no negative
                                                                          slack
 routed M6 use over the data macros     routed block                      <= 50%
+port groups' worst setup and hold      routed block                      no negative
+                                                                         slack
+hold cells by endpoint class and the   routed block                      reported
+corner that asked for them
+reset registers' fanout, stages and    routed block                      reported
+slack
+repeaters and routed layers of each    routed block                      reported
+bus stage
 hand-off views: pins, arcs, fast       Liberty, LEF and final netlist    every pin,
 below slow                                                               every arc
 =====================================  ================================  ==========

@@ -3,7 +3,7 @@
 # Worst slack of each port group against its budget
 # -----------------------------------------------------------------------------
 # PORT_DATABASE and PORT_SPEF name another layout. The script exits with 1 if
-# a group has no port or no timed path.
+# a group has no port, no timed path or negative slack.
 
 set ::clock_tree_built 1
 set flow_dir $::env(FLOW_DIR)
@@ -46,6 +46,7 @@ proc worst {ports direction delay corner} {
     get_property [lindex $paths 0] slack
 }
 
+set missed {}
 say $channel "# Port groups of [file tail $database], func mode: worst setup at SS, hold at FF (ps)"
 say $channel [format "%-6s %-4s %6s %9s %9s %9s" edge dir ports "external" "setup SS" "hold FF"]
 foreach group $groups {
@@ -56,5 +57,7 @@ foreach group $groups {
     set hold  [worst $ports $direction min fast]
     if {$setup eq "" || $hold eq ""} { error "port_report: no timed path at $edge $direction" }
     say $channel [format "%-6s %-4s %6d %9d %+9.1f %+9.1f" $edge $direction [llength $ports] $external $setup $hold]
+    if {$setup < 0 || $hold < 0} { lappend missed "$edge $direction" }
 }
 close $channel
+if {[llength $missed]} { error "port_report: negative slack at [join $missed {, }]" }
