@@ -427,7 +427,7 @@ once the tree's wires have parasitics. The SRAM clocks lead the registers'
 mean arrival by 50 ps at SS, which covers part of the macros' hold.
 
 Layout F8 holds 2,226 hold cells, against 10,956 on F7. They are broken
-down by cause in ``runs/hold_repair.rst``, where most of the rest are port
+down by cause in the run record of the hold repair, where most of the rest are port
 inputs into registers clocked after the mean.
 
 8.3 Threshold voltage

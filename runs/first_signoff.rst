@@ -71,7 +71,7 @@ gatesim      the acquires run hung on both netlists in   the run was rewritten t
              a case that held every tracker entry        specification (a full tracker also
              across an acquire. That form hangs on the   blocks acquires); on layout F5
              RTL too. The bench check of the run had     gatesim passes 20 of 20
-             built an earlier form                       (``acquires_hang_f3.rst``)
+             built an earlier form                       (run record of the F3 hang)
 clocks       the port-register audit had not finished    stopped after 66 minutes, open
              after 66 minutes                            in the pending list
 ===========  ==========================================  ===================================

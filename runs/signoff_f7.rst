@@ -49,7 +49,7 @@ of later runs compares within 2%.
 
 W4 ran on the commit that added the testbench cases of commit b20919c, the
 hand-off views and the faults planted for the project's own checks
-(``own_check_faults.rst``). It passed every check, the faults included, in
+(run record of the faults of the own checks). It passed every check, the faults included, in
 99.5 minutes from the clean checkout to the end of the own checks, and its
 ``--record`` wrote the same ``runs/signoff.csv`` as W2. A run W3 on the
 commit with the hand-off views but before the faults was stopped during

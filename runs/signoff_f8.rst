@@ -151,5 +151,5 @@ working tree's identical layout (integration notes, section 4.1).
 
 The DRC deck ran on sampled windows and not on the whole die. Three mutants
 survive, each found not equal to the design by the equivalence tool and
-listed in the testbench plan, section 7. The power and IR drop are
+listed in the test plan, section 7. The power and IR drop are
 estimates. Nothing else is open, and the pending list is empty.

@@ -63,12 +63,13 @@ taps and macros over the core on the floorplan), and the locked limits hold
 it as a goal on the die area. From here on an RTL change needs a reason from
 a report, a review finding or a failing test, recorded in `runs/`. The
 closure at the frozen outline changed no RTL: the one unknown that the
-equivalence reference reports cannot be read (`runs/equivalence_unknowns.rst`).
+equivalence reference reports cannot be read (run record "Unknowns in the
+RTL and the strict equivalence proof").
 
 ## Status
 
-Done: the specification (`doc/interface.rst`, `doc/plan.rst`), the protocol
-models (`doc/models.rst`, `make model`), the full RTL with 24 tracker
+Done: the specification (interface specification and design plan), the
+protocol models (`make model`), the full RTL with 24 tracker
 entries, the self-checking testbench with its reference model, constraints
 for the `func` and `shift` modes, and the flow to a routed and signed-off
 GDS with a designed clock tree whose clock gates are copied towards their
@@ -78,26 +79,23 @@ recorded in `runs/`, with the sign-off figures of W5 in `runs/signoff.csv`.
 `make views` builds the hand-off views (GDS, LEF, Liberty for each mode at
 SS and FF, netlist, SPEF and SDC), described with the pins, port budgets,
 clock and power in `doc/integration.rst`. Five of the project's own checks
-have a planted fault that the sign-off command's faults check runs
-(`runs/own_check_faults.rst`).
+have a planted fault that the sign-off command's faults check runs.
 
 The closure at the frozen outline cut the hold cells from 10,956 (F7) to
 2,226 (F8), by padding only the ends that miss hold, copying clock gates to
 the leaves, ordering each scan chain whole by clock leaf and leading the
-SRAM clocks by 50 ps. Each remaining class has its reason in
-`runs/hold_repair.rst`. The equivalence check in CI now proves the netlist
+SRAM clocks by 50 ps. Each remaining class has its reason in the run record
+of the hold repair. The equivalence check in CI now proves the netlist
 equal to the RTL whatever an unknown holds. The plan gives the reset
 distribution as built (section 7.3) and the bus plan as built, with each
 stage's repeaters, layers and routed slack (section 10). The gate-level hang
-of the acquires run on layout F3 is explained in
-`runs/acquires_hang_f3.rst`: a test form that was edited in during that run
-and hangs on the RTL too.
+of the acquires run on layout F3 is explained in its run record: a test form
+that was edited in during that run and hangs on the RTL too.
 
 Known weaknesses: the DRC deck of the sign-off command runs on sampled
 windows of 99 of the die's 493, not on the whole die. On F7 ten draws
 together took 61% of the windows, and the windows that no draw took lie
-mostly over the data macros. Three mutants survive (`doc/testplan.rst`,
-section 7). The equivalence tool found each of them not equal to the
+mostly over the data macros. Three mutants survive (test plan, section 7). The equivalence tool found each of them not equal to the
 design, and they change only timing that the specification leaves free, or
 need a fill that the L2 must never send, so no test from the specification
 can catch them. Of the 2,226 hold cells, 1,155 are on port inputs into
