@@ -95,10 +95,10 @@ that was edited in during that run and hangs on the RTL too.
 Known weaknesses: the DRC deck of the sign-off command runs on sampled
 windows of 99 of the die's 493, not on the whole die. On F7 ten draws
 together took 61% of the windows, and the windows that no draw took lie
-mostly over the data macros. Three mutants survive (test plan, section 7). The equivalence tool found each of them not equal to the
-design, and they change only timing that the specification leaves free, or
-need a fill that the L2 must never send, so no test from the specification
-can catch them. Of the 2,226 hold cells, 1,155 are on port inputs into
+mostly over the data macros. Three mutants survive (test plan, section 7).
+The equivalence tool found each of them not equal to the design, and they
+change only timing that the specification leaves free, or need a fill that
+the L2 must never send, so no test from the specification can catch them. Of the 2,226 hold cells, 1,155 are on port inputs into
 registers clocked up to 26 ps after the mean arrival, which the locked
 budgets' minimum delay of 0 asks for. Hold at sign-off is +3.2 ps, because
 the ECO pads only to 6 ps on the flow's extraction. The reset registers'
