@@ -98,15 +98,16 @@ together took 61% of the windows, and the windows that no draw took lie
 mostly over the data macros. Three mutants survive (test plan, section 7).
 The equivalence tool found each of them not equal to the design, and they
 change only timing that the specification leaves free, or need a fill that
-the L2 must never send, so no test from the specification can catch them. Of the 2,226 hold cells, 1,155 are on port inputs into
-registers clocked up to 26 ps after the mean arrival, which the locked
-budgets' minimum delay of 0 asks for. Hold at sign-off is +3.2 ps, because
-the ECO pads only to 6 ps on the flow's extraction. The reset registers'
-outputs are buffered by the flow's repair (46 cells in 10 stages on the main
-one), not by a tree of their own design, with +153 ps of setup slack or
-more. Power and IR drop are estimates because the macros have no power
-views. The hand-off views were checked against each other and the netlist
-but were not read by a parent design.
+the L2 must never send, so no test from the specification can catch them. Of
+the 2,226 hold cells, 1,155 are on port inputs into registers clocked up to
+26 ps after the mean arrival, which the locked budgets' minimum delay of 0
+asks for. Hold at sign-off is +3.2 ps, because the ECO pads only to 6 ps on
+the flow's extraction. The reset registers' outputs are buffered by the
+flow's repair (46 cells in 10 stages on the main one), not by a tree of
+their own design, with +153 ps of setup slack or more. Power and IR drop are
+estimates because the macros have no power views. The hand-off views were
+checked against each other and the netlist but were not read by a parent
+design.
 
 ## Use
 
