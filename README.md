@@ -50,7 +50,7 @@ Layout F8 was rebuilt from a clean checkout by `make signoff` in run W5.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants, run W5 |
 | Routing | no open, short or marker | clean | sign-off routing, run W5 |
 | LVS | clean | clean | sign-off lvs, run W5 |
-| DRC | no class beyond a stock block's | none in the windows drawn (W5 and one more draw on F8) | sign-off drc, run W5 |
+| DRC | no class beyond a stock block's | none in five draws of 99 windows on F8 (W5 and seeds 2 to 5), together 241 of the 493 windows (48.9%) | sign-off drc, run W5 |
 | Port-register skew | within 45.5 ps of the mean | 22.3 ps worst (sign-off), 25.7 ps (clock report, SS, west) | sign-off clocks and clock report, run W5 |
 | Bus stages | no negative slack | +129.6 ps worst setup, +6.2 ps worst hold | bus report, run W5 |
 
@@ -93,21 +93,21 @@ of the acquires run on layout F3 is explained in its run record: a test form
 that was edited in during that run and hangs on the RTL too.
 
 Known weaknesses: the DRC deck of the sign-off command runs on sampled
-windows of 99 of the die's 493, not on the whole die. On F7 ten draws
-together took 61% of the windows, and the windows that no draw took lie
-mostly over the data macros. Three mutants survive (test plan, section 7).
-The equivalence tool found each of them not equal to the design, and they
-change only timing that the specification leaves free, or need a fill that
-the L2 must never send, so no test from the specification can catch them. Of
-the 2,226 hold cells, 1,155 are on port inputs into registers clocked up to
-26 ps after the mean arrival, which the locked budgets' minimum delay of 0
-asks for. Hold at sign-off is +3.2 ps, because the ECO pads only to 6 ps on
-the flow's extraction. The reset registers' outputs are buffered by the
-flow's repair (46 cells in 10 stages on the main one), not by a tree of
-their own design, with +153 ps of setup slack or more. Power and IR drop are
-estimates because the macros have no power views. The hand-off views were
-checked against each other and the netlist but were not read by a parent
-design.
+windows of 99 of the die's 493, not on the whole die. On F8 five draws
+together took 48.9% of the windows. On F7 ten took 61%, and the windows that
+no draw took lay mostly over the data macros. Three mutants survive (test
+plan, section 7). The equivalence tool found each of them not equal to the
+design, and they change only timing that the specification leaves free, or
+need a fill that the L2 must never send, so no test from the specification
+can catch them. Of the 2,226 hold cells, 1,155 are on port inputs into
+registers clocked up to 26 ps after the mean arrival, which the locked
+budgets' minimum delay of 0 asks for. Hold at sign-off is +3.2 ps, because
+the ECO pads only to 6 ps on the flow's extraction. The reset registers'
+outputs are buffered by the flow's repair (46 cells in 10 stages on the main
+one), not by a tree of their own design, with +153 ps of setup slack or
+more. Power and IR drop are estimates because the macros have no power
+views. The hand-off views were checked against each other and the netlist
+but were not read by a parent design.
 
 ## Use
 
