@@ -43,8 +43,9 @@ hand-off views of F7 and their check), ``own_check_faults.rst`` (the
 faults planted for the project's own checks), ``acquires_hang_f3.rst``
 (the hang of the acquires run on F3), ``equivalence_unknowns.rst`` (the
 unknowns of the RTL and the strict equivalence proof), ``hold_repair.rst``
-(the hold cells of F7 by cause, trials H0 to H13 and layout F8) and
-``signoff_f8.rst`` (the whole sign-off run W5 on F8). ``signoff.csv``
+(the hold cells of F7 by cause, trials H0 to H13 and layout F8),
+``signoff_f8.rst`` (the whole sign-off run W5 on F8) and
+``release_1_0.rst`` (the release run R1 of release 1.0). ``signoff.csv``
 holds the figures of the whole run W5 on F8, written by the sign-off
 command (``make signoff SIGNOFF_FLAGS=--record``).
 From F1 on, WNS and hold are sign-off's at SS and FF with extracted

@@ -19,40 +19,44 @@ The picture is the final layout F8, drawn by `flow/picture.tcl` with the
 fill and the grid hidden. `doc/layout_placed.png` is the placed layout of
 run P3.
 
-**The block is signed off.** A whole run of the sign-off command on layout
-F8, rebuilt from a clean checkout by `make signoff SIGNOFF_FLAGS=--record`
-(run W5, commit 79820d9), ended in SIGNOFF PASS with 29 checks passed and
-none open, the frozen outline's goal and the faults planted for the
-project's own checks included. The project's own checks and the check of
-the hand-off views passed on the same layout. The pending list is empty.
+**Release 1.0 is commit 6ef6d5d.** Its release run R1, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
+ended in SIGNOFF PASS with 30 checks passed and none open, the release bars,
+the record check against run W5, the frozen outline's goal and the faults
+planted for the project's own checks included. The project's own checks and
+the check of the hand-off views passed on the same layout. The pending list
+is empty. The recording run W5 (commit 79820d9, `SIGNOFF_FLAGS=--record`)
+gave the same layout and figures.
 
 ## Targets and results
 
-Each figure names the run that made it; runs are described in `runs/`.
-Layout F8 was rebuilt from a clean checkout by `make signoff` in run W5.
+The figures below are those of release run R1 on commit 6ef6d5d, which
+rebuilt layout F8 from a clean checkout with an empty build folder; each
+equals that of the recording run W5 on commit 79820d9. Runs are described
+in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Load-hit bandwidth | at least 70.0 GB/s | 70.41 GB/s | bench, workload run, RTL and final netlist, run W5 |
-| Hit latency | at most 8 cycles | 8 | bench, every run, RTL and final netlist, run W5 |
-| Notice to acquire visibility | at most 6 cycles | 0 | bench, latency run, RTL and final netlist, run W5 |
-| Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run, RTL and final netlist, run W5 |
-| Acquire completion | at most 140 cycles | 137 | bench, RTL and final netlist, run W5 |
-| Standard cells | about 48,000 (limit 96,000) | 46,453 synthesized, 56,695 in the final layout (2,226 hold cells) | sign-off size in run W5, final stage of layout F8 |
-| Outline | 1.8:1 at 52% at start; die at most 45,556 um2 | 280.206 x 155.79 um core, 52.0%; die 45,555.5 um2 | floorplan check and sign-off goals, run W5 |
-| Setup, 909 ps at SS | no negative slack | +36.5 ps | sign-off slack, run W5 |
-| Hold at SS, TT and FF | no negative slack | +3.2 ps (FF) | sign-off slack, run W5 |
-| Scan shift at 10 ns | no negative slack | +9.12 ns setup, +3.2 ps hold | sign-off slack, run W5 |
+| Load-hit bandwidth | at least 70.0 GB/s | 70.41 GB/s | bench, workload run, RTL and final netlist, run R1 |
+| Hit latency | at most 8 cycles | 8 | bench, every run, RTL and final netlist, run R1 |
+| Notice to acquire visibility | at most 6 cycles | 0 | bench, latency run, RTL and final netlist, run R1 |
+| Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run, RTL and final netlist, run R1 |
+| Acquire completion | at most 140 cycles | 137 | bench, RTL and final netlist, run R1 |
+| Standard cells | about 48,000 (limit 96,000) | 46,453 synthesized, 56,695 in the final layout (2,226 hold cells) | sign-off size in run R1, final stage of layout F8 |
+| Outline | 1.8:1 at 52% at start; die at most 45,556 um2 | 280.206 x 155.79 um core, 52.0%; die 45,555.5 um2 | floorplan check and sign-off goals, run R1 |
+| Setup, 909 ps at SS | no negative slack | +36.5 ps | sign-off slack, run R1 |
+| Hold at SS, TT and FF | no negative slack | +3.2 ps (FF) | sign-off slack, run R1 |
+| Scan shift at 10 ns | no negative slack | +9.12 ns setup, +3.2 ps hold | sign-off slack, run R1 |
 | SLVT share | at most 28% of cells | 2.3% (1,295 of 56,695) | final stage, layout F8 |
-| Static IR drop | at most 3% per rail | 1.01% VDD, 1.15% VSS (estimate, macro powers assumed) | sign-off ir, run W5 |
-| Power on the workload | recorded | 157.6 mW at TT, 135.0 mW of it in the macros (estimate) | sign-off power, run W5 |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage, run W5 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants, run W5 |
-| Routing | no open, short or marker | clean | sign-off routing, run W5 |
-| LVS | clean | clean | sign-off lvs, run W5 |
-| DRC | no class beyond a stock block's | none in five draws of 99 windows on F8 (W5 and seeds 2 to 5), together 241 of the 493 windows (48.9%) | sign-off drc, run W5 |
-| Port-register skew | within 45.5 ps of the mean | 22.3 ps worst (sign-off), 25.7 ps (clock report, SS, west) | sign-off clocks and clock report, run W5 |
-| Bus stages | no negative slack | +129.6 ps worst setup, +6.2 ps worst hold | bus report, run W5 |
+| Static IR drop | at most 3% per rail | 1.01% VDD, 1.15% VSS (estimate, macro powers assumed) | sign-off ir, run R1 |
+| Power on the workload | recorded | 157.6 mW at TT, 135.0 mW of it in the macros (estimate) | sign-off power, run R1 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage, run R1 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants, run R1 |
+| Routing | no open, short or marker | clean | sign-off routing, run R1 |
+| LVS | clean | clean | sign-off lvs, run R1 |
+| DRC | no class beyond a stock block's | none in five draws of 99 windows on F8 (R1, which drew the windows of W5, and seeds 2 to 5), together 241 of the 493 windows (48.9%) | sign-off drc, run R1 |
+| Port-register skew | within 45.5 ps of the mean | 22.3 ps worst (sign-off), 25.7 ps (clock report, SS, west) | sign-off clocks and clock report, run R1 |
+| Bus stages | no negative slack | +129.6 ps worst setup, +6.2 ps worst hold | bus report, run R1 |
 
 ## RTL freeze
 
@@ -123,8 +127,10 @@ but were not read by a parent design.
 | `make views check_views` | hand-off views (GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC) in `build/flow/views`, then their check as they stand |
 | `make signoff` | the layout to the final stage, a whole sign-off run, the project's own checks and the hand-off views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
-The sign-off command `signoff` is a required tool; only its SIGNOFF PASS
-signs the block off. The tools behind synthesis, layout, simulation and
+Every result rebuilds from a clean checkout with `make signoff
+SIGNOFF_FLAGS=--release` (about 95 minutes on 15 cores, run R1), which
+compares its figures with `runs/signoff.csv`. The sign-off command
+`signoff` is a required tool; only its SIGNOFF PASS signs the block off. The tools behind synthesis, layout, simulation and
 equivalence, with their versions, are described in `tools/README.rst`.
 Stages rerun when the content of their inputs changes. `build/` may be a link
 to a cache folder.
