@@ -93,7 +93,7 @@ setup +36.5 ps, hold +3.2 ps, 157.6 mW on the workload at TT, 712 mm of
 wire and a die of 45,555.5 um2 against the goal of 45,556 um2. The DRC deck
 drew the same 99 of the 493 windows as W5 and found no judged marker,
 leaving 64,235 markers of the rules that stock blocks break too. The DRC coverage of F8 by
-seven draws is given in the record of run W5.
+ten draws is given in the record of run W5.
 
 3 Hand-off views
 ================

@@ -89,11 +89,11 @@ longer padded beyond the ECO's margin.
 The DRC count is of the deck's markers in the 99 of 493 windows that the run
 drew, apart from the 13 rules that stock blocks break too, which sign-off
 does not judge. DRC does not depend on the mode or corner, and the column
-repeats it. The run left 64,235 markers of those rules. Six more draws on
-F8 with ``--only drc`` (``--seed 2`` to ``7``) found no judged marker either,
-and the seven draws together took 268 of the 493 windows (54.4%), counted
-from the window layouts that each draw left in its folder. Each further draw
-added fewer new windows (57 for the second, 9 for the seventh).
+repeats it. The run left 64,235 markers of those rules. Nine more draws on
+F8 with ``--only drc`` (``--seed 2`` to ``10``) found no judged marker
+either, and the ten draws together took 298 of the 493 windows (60.4%),
+counted from the window layouts that each draw left in its folder. Each
+further draw added fewer new windows (57 for the second, 5 for the tenth).
 
 The remaining figures are listed below.
 

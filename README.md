@@ -54,7 +54,7 @@ in `runs/`.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants, run R1 |
 | Routing | no open, short or marker | clean | sign-off routing, run R1 |
 | LVS | clean | clean | sign-off lvs, run R1 |
-| DRC | no class beyond a stock block's | none in seven draws of 99 windows on F8 (R1, which drew the windows of W5, and seeds 2 to 7), together 268 of the 493 windows (54.4%) | sign-off drc, run R1 |
+| DRC | no class beyond a stock block's | none in ten draws of 99 windows on F8 (R1, which drew the windows of W5, and seeds 2 to 10), together 298 of the 493 windows (60.4%) | sign-off drc, run R1 |
 | Port-register skew | within 45.5 ps of the mean | 22.3 ps worst (sign-off), 25.7 ps (clock report, SS, west) | sign-off clocks and clock report, run R1 |
 | Bus stages | no negative slack | +129.6 ps worst setup, +6.2 ps worst hold | bus report, run R1 |
 
@@ -97,8 +97,8 @@ of the acquires run on layout F3 is explained in its run record: a test form
 that was edited in during that run and hangs on the RTL too.
 
 Known weaknesses: the DRC deck of the sign-off command runs on sampled
-windows of 99 of the die's 493, not on the whole die. On F8 seven draws
-together took 54.4% of the windows. On F7 ten took 61%, and the windows that
+windows of 99 of the die's 493, not on the whole die. On F8 ten draws
+together took 60.4% of the windows. On F7 ten took 61%, and the windows that
 no draw took lay mostly over the data macros. Three mutants survive (test
 plan, section 7). The equivalence tool found each of them not equal to the
 design, and they change only timing that the specification leaves free, or
