@@ -17,6 +17,10 @@ go to L2 over a credit-based port. Writes by other agents arrive as remote
 write notices, each naming a 4 KB region, and an acquire invalidates only the
 lines of regions noticed in the closing epoch.
 
+This document describes release 1.1. Release 1.1 adds the filter-off bit of
+``CONTROL`` (sections 8.2, 9.2 and 9.3), made as an ECO on the release 1.0
+layout. Everything else is as in release 1.0.
+
 A 48-bit physical address is split as follows.
 
 ==============  =========  ===============================================
@@ -158,7 +162,8 @@ every cycle.
 
 ``req_ready`` is low in these cases:
 
-* in reset, and until the second edge after the reset ends,
+* in reset, and until the second edge after the first edge that samples
+  ``rst_n`` high,
 * for one cycle to open a bubble for a fill (section 6.4),
 * for two cycles after a partial store is accepted (section 4.3),
 * from the acceptance of an acquire until its completion has been launched,
@@ -375,9 +380,10 @@ The walk starts once every notice of the closing epoch has been written, at
 most six cycles after acceptance. It sweeps the 128 sets, one a cycle. For
 each valid line whose region entry is flagged in the closing epoch, it reads
 that entry's region tag from the copy of the line's way and clears the valid
-bit when the region tag matches. With the full-invalidate flag set, or the
-CONTROL register's force bit set, all 512 valid bits clear in one cycle
-instead. When the walk ends the closing flags clear. Without a full
+bit when the region tag matches. With the acquire's full-invalidate flag set,
+all 512 valid bits clear in one cycle instead. The flag is loaded at
+acceptance from a table conflict, a dropped notice or either bit of
+``CONTROL`` (section 9.3). When the walk ends the closing flags clear. Without a full
 invalidate, a line is cleared only if its region entry is flagged in the
 closing epoch and holds the line's region tag, so a line of a region that
 no closing-epoch notice shares an entry with stays valid and keeps hitting.
@@ -411,7 +417,10 @@ Offset   Name                    Access  Content
 =======  ======================  ======  ==================================================
 0x0000   ``ID``                  RO      0x4C314430
 0x0004   ``CONTROL``             RW      bit 0: force a full invalidate at the next acquire,
-                                         cleared by the block when that acquire completes
+                                         cleared by the block when that acquire completes;
+                                         bit 1 (release 1.1): filter off, every acquire is a
+                                         full invalidate while it is set, never cleared by
+                                         the block
 0x0008   ``STATUS``              RO      bit 0 link up, bit 1 walk active, [6:2] notice
                                          buffer level, [11:7] tracker entries in use,
                                          [17:12] request credits held
@@ -426,12 +435,71 @@ Offset   Name                    Access  Content
 0x0038   ``NOTICES_RECORDED``    RO      notices taken by the table writer
 0x003C   ``NOTICES_FILTERED``    RO      notices dropped by the recent-region filter
 0x0040   ``BUFFER_OVERFLOWS``    RO      notices that found the buffer full
-0x0044   ``LINES_INVALIDATED``   RO      lines cleared by walks
+0x0044   ``LINES_INVALIDATED``   RO      lines cleared by filtered walks
 =======  ======================  ======  ==================================================
 
 The counters are 32 bits wide and wrap. Reset and ``COUNTER_CLEAR`` set them
 to zero. ``MISS_ENTRIES`` tracker entries are implemented, 24 in this
 release.
+
+9.3 CONTROL and acquires
+------------------------
+
+Both bits of ``CONTROL`` are 0 after reset, and a write sets both from
+``reg_wdata[1:0]``. A write taken at edge *t* loads the register at edge
+*t* + 1, the edge before the one at which ``reg_ack`` is sampled high. A read
+taken at edge *t* returns both bits as they stand after edge *t*, in
+``reg_rdata[1:0]``, with bits [31:2] at zero.
+
+Bit 1 turns off the region filter of acquires, so that every acquire is a
+full invalidate. It does not touch the recent-region filter of notices
+(section 7.2). Notices are filtered, buffered, recorded and counted, and a
+conflict or a dropped notice sets the full-invalidate flag, exactly as with
+both bits clear.
+
+An acquire accepted at edge *k* is a full invalidate if bit 0 or bit 1 holds
+1 in the cycle before edge *k*, that is, if it was loaded with 1 at edge
+*k* - 1 or earlier and not cleared since. The bits are sampled at acceptance
+only. A full invalidate clears all 512 valid bits in one cycle and counts once
+in ``FULL_INVALIDATES``, whichever of its causes were present. It adds nothing
+to ``LINES_INVALIDATED``, which counts the lines cleared by a filtered walk.
+
+The acquire ends at its clearing edge *c*, at which the block clears bit 0.
+The completion is loaded into the response register at edge *c* and sampled
+at *c* + 1, unless another response holds the output slot, in which case it
+is loaded later. For a full invalidate with no notice of the closing epoch
+still buffered, *c* is *k* + 2. The next acquire can be accepted at *c* + 1 at
+the earliest.
+
+The two bits differ in what a write during an acquire does. The rules are
+given below for a write whose register load edge is *w*.
+
+=======================  ===========================  ===========================
+Load edge *w*            Bit 0 written with 1         Bit 1 written with 1
+=======================  ===========================  ===========================
+*k* - 1 or earlier       acts on the acquire at *k*   acts on the acquire at *k*
+                         and is cleared at *c*        and every later one
+*k* to *c* - 1           lost, cleared at *c*         acts on every later acquire
+*c*                      wins over the clear, acts    acts on every later acquire
+                         on the next acquire
+after *c*                acts on the next acquire     acts on every later acquire
+=======================  ===========================  ===========================
+
+A write of 0 to bit 1 at edge *w* turns filtering back on for every acquire
+accepted at *w* + 1 or later. With both bits set an acquire is one full
+invalidate, after which bit 0 is clear and bit 1 is still set. Because a
+write sets both bits, software that keeps bit 1 set writes 3 to force one
+full invalidate, and a write of 1 alone clears bit 1.
+
+A reset of the block clears both bits, so filtering is on after it until
+software writes bit 1 again. Let *h* be the first edge that samples ``rst_n``
+high. ``req_ready`` is loaded high at *h* + 2 at the earliest, so the first
+acquire is accepted at *h* + 3 or later. A register access presented before *h* + 1 is taken at
+*h* + 1 and loads ``CONTROL`` at *h* + 2, so a write of bit 1 presented in
+the first cycle after the reset acts on the first acquire that can be
+accepted. An access that was in progress when the reset began gets no
+acknowledge (section 11), so a requester that holds ``reg_req`` has it taken
+again at *h* + 1, and a write of bit 1 in that access takes effect then.
 
 10 Requests that meet
 =====================
