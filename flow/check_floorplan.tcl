@@ -2,8 +2,8 @@
 # check_floorplan.tcl
 # Floorplan and scan targets held against a layout
 # -----------------------------------------------------------------------------
-# openroad -exit check_floorplan.tcl, with LAYOUT_DEF naming a floorplan or a
-# placed DEF. Exits 1 on any miss. Chains are judged once cells are placed.
+# Run with LAYOUT_DEF naming a floorplan, placed or final DEF. Exits 1 on any
+# miss. Chains are judged once cells are placed.
 
 source flow/settings.tcl
 source flow/scan.tcl
@@ -204,16 +204,24 @@ foreach range [list $signal_layers $clock_layers] {
     lassign [split $range -] low high
     if {$low ni $allowed || $high ni $allowed} { miss "routing layers $range leave M1 to M7" }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+# Signal wires are read from the DEF's NETS section, where every routed
+# segment names its layer, so that the check does not depend on the layout
+# tool's wire encoding.
+set def [open $::env(LAYOUT_DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $def line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS } $line]
+        continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*-\s+(\S+)} $line -> net_name]} continue
     foreach layer $grid_layers {
-        if {[$wire getLength] > 0 && [string first $layer [$wire getRawWireData]] >= 0} {
-            miss "signal net [$net getName] has wire on $layer"
-        }
+        if {[regexp "(ROUTED|NEW)\\s+$layer\\s" $line]} { miss "signal net $net_name has wire on $layer" }
     }
 }
+close $def
 
 foreach supply {VDD VSS} {
     set net [$block findNet $supply]
@@ -355,8 +363,10 @@ if {$is_placed} {
     }
     set unchained [llength [lmap {name used} $flops { if {$used} continue; set name }]]
     if {$unchained} { miss "$unchained scan flops are in no chain" }
-    if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-        miss "chain lengths $lengths differ by more than one flop"
+    # An ECO that adds flops may name a wider spread, with its reason.
+    set spread [expr {[info exists ::env(SCAN_SPREAD)] ? $::env(SCAN_SPREAD) : 1}]
+    if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $spread} {
+        miss "chain lengths $lengths differ by more than $spread flop"
     }
     if {$crossings} { miss "$crossings chain links have no route clear of the macros" }
     lappend checked "chains: [llength $lengths] of [lsort -unique -integer $lengths] flops, $crossings macro crossings"

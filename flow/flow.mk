@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final views equiv picture check_floorplan early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
+.PHONY: synth floorplan place cts route final views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -183,8 +183,12 @@ equiv: $(FLOW_DIR)/3_place.odb
 	$(call run,equiv,$(EQUIVALENCE) $(FLOW_DIR)/equiv $(FLOW_DIR)/3_place.v $(FLOW_DIR)/synth/stages $(THREADS) $(RTL_FILES))
 
 check_floorplan: $(FLOW_DIR)/3_place.odb
-	LAYOUT_DEF=$(FLOW_DIR)/2_floorplan.def openroad -exit -no_splash flow/check_floorplan.tcl
-	LAYOUT_DEF=$(FLOW_DIR)/3_place.def openroad -exit -no_splash flow/check_floorplan.tcl
+	LAYOUT_DEF=$(FLOW_DIR)/2_floorplan.def $(LAYOUT) flow/check_floorplan.tcl
+	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(LAYOUT) flow/check_floorplan.tcl
+
+# The floorplan check on one DEF, for planted faults
+check_def:
+	LAYOUT_DEF=$(LAYOUT_DEF) $(LAYOUT) flow/check_floorplan.tcl
 
 picture: $(FLOW_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/3_place.def IMAGE=$(FLOW_DIR)/$(DESIGN).png \

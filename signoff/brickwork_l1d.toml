@@ -126,6 +126,6 @@ needs   = ["build/flow/views/brickwork_l1d.lef", "build/flow/views/brickwork_l1d
 [[fault]]
 name    = "data macro turned"
 build   = "sed -i '/fakeram_256x64 + FIXED/{s/) FN ;/) N ;/;:a;n;ba}' build/flow/3_place.def"
-command = "LAYOUT_DEF=build/flow/3_place.def openroad -exit -no_splash flow/check_floorplan.tcl"
+command = "make check_def LAYOUT_DEF=build/flow/3_place.def"
 says    = "is R0, not MY"
 needs   = ["build/flow/3_place.def"]
