@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------------
 # Usage: tests/netlist_latency.sh NETLIST WORK_DIR [JOBS]
 # Builds the project's testbench in Verilator around the netlist and runs
-# every entry of tb/runs.txt at the functional period.
+# every entry of runs.txt at the functional period. BENCH_DIR names another
+# copy of the testbench, such as a patched one (default tb).
 set -uo pipefail
 
 netlist=$1
@@ -13,6 +14,7 @@ work=$2
 jobs=${3:-4}
 period=0.909
 run_seconds=${RUN_SECONDS:-900}
+bench=${BENCH_DIR:-tb}
 
 fail() {
     echo "netlist-latency: FAIL $*"
@@ -28,9 +30,9 @@ mkdir -p "$work/logs"
 tests/cell_models.sh "$work/cells.v" > /dev/null || fail "cell models not built"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$jobs" --Mdir "$work/obj" \
-        --top-module brickwork_l1d_tb --timescale 1ns/1ps -Itb \
+        --top-module brickwork_l1d_tb --timescale 1ns/1ps -I"$bench" \
         --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-        tb/reference_model.sv tb/l2_model.sv tb/brickwork_l1d_tb.sv \
+        "$bench/reference_model.sv" "$bench/l2_model.sv" "$bench/brickwork_l1d_tb.sv" \
         tb/models/*.v "$work/cells.v" "$netlist" > "$work/logs/build.log" 2>&1; then
     tail -20 "$work/logs/build.log"
     fail "testbench does not build on $netlist"
@@ -38,7 +40,7 @@ fi
 echo "build $(( $(date +%s) - start )) s" > "$work/times.txt"
 
 # Runs, at most JOBS at once
-mapfile -t runs < <(grep . tb/runs.txt)
+mapfile -t runs < <(grep . "$bench/runs.txt")
 index=0
 for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' ',=')
