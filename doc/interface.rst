@@ -458,17 +458,19 @@ conflict or a dropped notice sets the full-invalidate flag, exactly as with
 both bits clear.
 
 An acquire accepted at edge *k* is a full invalidate if bit 0 or bit 1 holds
-1 in the cycle before edge *k*, that is, if it was loaded with 1 at edge
-*k* - 1 or earlier and not cleared since. The bits are sampled at acceptance
-only. A full invalidate clears all 512 valid bits in one cycle and counts once
-in ``FULL_INVALIDATES``, whichever of its causes were present. It adds nothing
+1 in the cycle after edge *k*, that is, if it was loaded with 1 at edge *k*
+or earlier and not cleared since. The acceptance is registered at edge *k*,
+and the walk loads its full-invalidate flag from the bits at edge *k* + 1.
+The bits are read for that acquire at this one edge only. A full invalidate
+clears all 512 valid bits in one cycle and counts once in
+``FULL_INVALIDATES``, whichever of its causes were present. It adds nothing
 to ``LINES_INVALIDATED``, which counts the lines cleared by a filtered walk.
 
 The acquire ends at its clearing edge *c*, at which the block clears bit 0.
 The completion is loaded into the response register at edge *c* and sampled
 at *c* + 1, unless another response holds the output slot, in which case it
 is loaded later. For a full invalidate with no notice of the closing epoch
-still buffered, *c* is *k* + 2. The next acquire can be accepted at *c* + 1 at
+still buffered, *c* is *k* + 3. The next acquire can be accepted at *c* + 1 at
 the earliest.
 
 The two bits differ in what a write during an acquire does. The rules are
@@ -477,16 +479,16 @@ given below for a write whose register load edge is *w*.
 =======================  ===========================  ===========================
 Load edge *w*            Bit 0 written with 1         Bit 1 written with 1
 =======================  ===========================  ===========================
-*k* - 1 or earlier       acts on the acquire at *k*   acts on the acquire at *k*
+*k* or earlier           acts on the acquire at *k*   acts on the acquire at *k*
                          and is cleared at *c*        and every later one
-*k* to *c* - 1           lost, cleared at *c*         acts on every later acquire
+*k* + 1 to *c* - 1       lost, cleared at *c*         acts on every later acquire
 *c*                      wins over the clear, acts    acts on every later acquire
                          on the next acquire
 after *c*                acts on the next acquire     acts on every later acquire
 =======================  ===========================  ===========================
 
-A write of 0 to bit 1 at edge *w* turns filtering back on for every acquire
-accepted at *w* + 1 or later. With both bits set an acquire is one full
+A write of 0 to bit 1 loaded at edge *w* turns filtering back on for every
+acquire accepted at *w* or later. With both bits set an acquire is one full
 invalidate, after which bit 0 is clear and bit 1 is still set. Because a
 write sets both bits, software that keeps bit 1 set writes 3 to force one
 full invalidate, and a write of 1 alone clears bit 1.
@@ -494,12 +496,13 @@ full invalidate, and a write of 1 alone clears bit 1.
 A reset of the block clears both bits, so filtering is on after it until
 software writes bit 1 again. Let *h* be the first edge that samples ``rst_n``
 high. ``req_ready`` is loaded high at *h* + 2 at the earliest, so the first
-acquire is accepted at *h* + 3 or later. A register access presented before *h* + 1 is taken at
-*h* + 1 and loads ``CONTROL`` at *h* + 2, so a write of bit 1 presented in
-the first cycle after the reset acts on the first acquire that can be
-accepted. An access that was in progress when the reset began gets no
-acknowledge (section 11), so a requester that holds ``reg_req`` has it taken
-again at *h* + 1, and a write of bit 1 in that access takes effect then.
+acquire is accepted at *h* + 3 or later. A register access presented before
+*h* + 1 is taken at *h* + 1 and loads ``CONTROL`` at *h* + 2, so a write of
+bit 1 presented in the first cycle after the reset acts on the first acquire
+that can be accepted. An access that was in progress when the reset began
+gets no acknowledge (section 11), so a requester that holds ``reg_req`` has
+it taken again at *h* + 1, and a write of bit 1 in that access takes effect
+then.
 
 10 Requests that meet
 =====================
