@@ -58,7 +58,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "tb/reference_model.sv",
+  "model": "build/eco/tb/reference_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",
