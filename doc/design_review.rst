@@ -141,3 +141,65 @@ C7    The bus plan gave planned repeaters and   minor     Section 10 lists the r
       not compared with it.                               the plan's, and says which stands where they  and bank-address patterns fixed
                                                           differ (design plan, section 10).
 ====  ========================================  ========  ============================================  ========================================
+
+2 Release 1.1 filter-off change
+===============================
+
+The filter-off change of release 1.1 was reviewed before its layout work
+against the requirements, the interface specification and the change's plan
+alone. The table below keeps each fault found with its failing case, the fix
+in the interface specification or the plan, and the test or run that covers
+it. Row E14 is the fault that the filter-off run found in the corrected
+text.
+
+====  ========================================  ========  ============================================  ========================================
+Id    Failing case                              Severity  Fix or reason for none                        Covering test or run
+====  ========================================  ========  ============================================  ========================================
+E1    A 1 written to bit 0 between acceptance   high      A table gives each bit's outcome for each     ``+test=filter_off`` (bit 0 written
+      and the clearing edge was said both to              load edge. A 1 loaded in bit 0 after the      during the walk, at *c* - 1, *c* and
+      act on the next acquire and to be lost.             acceptance and before *c* is lost (section    *c* + 1)
+                                                          9.3).
+E2    The clearing edge was not defined, so a   medium    *c* is the edge that clears bit 0 and loads   ``+test=filter_off`` (quiet full
+      write aimed at it had no expected                   the completion, and *c* = *k* + 3 for a full  invalidate, writes placed from the
+      result.                                             invalidate on a quiet block (section 9.3).    completion it measures)
+E3    Section 8.2 read the CONTROL bits when    medium    Section 8.2 names the flag loaded at          ``+test=filter_off`` (bit 1 loaded
+      the walk starts, against sampling at                acceptance and its causes.                    after acceptance, before the walk)
+      acceptance.
+E4    After a reset, the first acceptance edge  medium    Section 9.3 gives the take at *h* + 1, the    ``+test=filter_off`` (write and read in
+      was ambiguous, so a write presented                 load at *h* + 2 and the first acceptance at   the first cycle after a reset)
+      after reset might miss the first                    *h* + 3 or later; section 4.1 uses the same
+      acquire.                                            words.
+E5    A write in progress when the reset        medium    Section 9.3 states that the held access is    ``+test=filter_off`` (write held
+      began is taken again after it, so                   taken again at *h* + 1 and takes effect.      through a reset)
+      "filtering is on after reset" was false.
+E6    ``LINES_INVALIDATED`` was undefined for   medium    A full invalidate adds nothing; the counter   ``+test=filter_off`` (counter stays 0
+      a full invalidate.                                  counts lines of filtered walks (sections      with bit 1 set)
+                                                          9.2, 9.3).
+E7    "Filter off" could be read as stopping    medium    Section 9.3 states that notice filtering,     ``+test=filter_off`` (notice counters
+      notice recording, which would lose                  recording, counting and conflicts are         with bit 1 set)
+      notices of an epoch that bit 1 spans.               unchanged. The name is kept, since the bit
+                                                          turns off the region filter of acquires.
+E8    A driver that writes 1 to force one full  high      None in the design: the bit is read-write     ``+test=filter_off`` (a write of 1
+      invalidate clears bit 1, and a reset of             in CONTROL and 0 at reset, as the change      clears bit 1, reset clears both);
+      the block turns filtering back on.                  asks. Section 9.3 tells software to write 3   integration notes, section 3
+                                                          and to write the bit again after a reset.
+E9    The plan had no test change, so the new   high      The plan lists the testbench patch, and the   sign-off of the ECO (bench, coverage,
+      logic was unverified and one scan chain             scan check counts each chain's length from    mutants, gatesim); ``make eco_scan_shift``
+      grows.                                              the netlist.
+E10   The plan's gate-level text implied new    medium    The plan lists the seven new cells: one       frozen check and equivalence of the ECO
+      take and write registers, and a hand                scan flop and six gates on the release's own  netlist (sign-off and ``make
+      edit could not be rebuilt.                          decode. The edit is a scripted stage on the   eco_equiv``)
+                                                          rebuilt database.
+E11   Hold padding after the last setup repair  medium    The hold step times both modes at SS, TT and  sign-off slack of both modes at three
+      could break setup, and shift mode and               FF, hold repair may not break setup, and      corners; ``make port_report`` on the ECO
+      port budgets were not named.                        setup is read again after it.                 layout
+E12   Equivalence was planned against a         low       The equivalence check proves the ECO netlist  ``make eco_equiv``; sign-off ``rtl``
+      synthesis of the patched RTL only.                  against the patched RTL, and sign-off         and ``equiv``
+                                                          compares it with both.
+E13   The edge at which a CONTROL read          low       A read taken at *t* returns the bits as they  ``+test=filter_off`` (reads taken at
+      samples the bits was not stated.                    stand after *t* (section 9.3).                *c* - 1 and *c*)
+E14   A write loaded at the acceptance edge     high      Section 9.3 corrected: the acceptance is      ``+test=filter_off`` (writes loaded at
+      acted on that acquire, against the text,            registered, so the bits are read at *k* + 1   *k* and *k* + 1, quiet clearing edge)
+      and a quiet full invalidate cleared at              and a quiet full invalidate clears at
+      *k* + 3, not *k* + 2.                               *k* + 3.
+====  ========================================  ========  ============================================  ========================================
