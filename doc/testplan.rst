@@ -36,6 +36,11 @@ File                              Content
 
 The include file needs ``tb`` on the include path.
 
+This plan describes the bench of release 1.1. Release 1.1 changes the bench
+as a patch beside the released files, which stay as they were: section 8
+lists what changed in the released runs and checks, and section 9 describes
+the run added for bit 1 of ``CONTROL``.
+
 1.1 Reference model
 -------------------
 
@@ -62,7 +67,20 @@ load. Bytes are judged one by one, because a hit may return a line that was
 filled before a remote write and then updated by a local store, which never
 existed as a whole in the L2.
 
-1.2 L2 model
+1.2 CONTROL model
+-----------------
+
+The model holds both bits of ``CONTROL`` (interface specification, section
+9.3). A write loads them at the edge after its take. An acquire accepted at
+edge *k* is predicted to be a full invalidate through ``CONTROL`` when either
+bit holds 1 in the cycle after *k*, so the prediction is made once a write
+loaded at *k* has reached the model. Bit 0 is cleared at the clearing edge,
+taken as the edge before the completion is sampled, unless a write was loaded
+at that edge. A reset clears both bits. After a 1 written to bit 0 during a walk whose completion
+other responses may have delayed, the model stops predicting bit 0 until the
+next write, reset or completion.
+
+1.3 L2 model
 ------------
 
 The L2 serves requests in arrival order after a random latency, applies
@@ -117,6 +135,9 @@ Link                                       ``l2_link_req`` rises only after the 
                                            sampled low since reset, and stays high until reset
 Register port                              ``reg_ack`` exactly two edges after each take, and      9.1
                                            never otherwise
+``CONTROL`` reads                          every read: bits [31:2] zero, bit 1 as the CONTROL      9.2, 9.3
+                                           model holds it, bit 0 as well where no acquire is
+                                           open at the take
 Victim                                     a fill into a full set replaces the way that the        6.4
                                            pseudo-LRU bits name (directed tests)
 Response time-out                          every accepted request is answered within 16,000        5
@@ -124,7 +145,7 @@ Response time-out                          every accepted request is answered wi
 =========================================  ======================================================  =========
 
 Register values are checked where the specification fixes them: ``ID``,
-``CONTROL`` bit 0, unlisted addresses, writes to read-only registers,
+``CONTROL`` bits 0 and 1, unlisted addresses, writes to read-only registers,
 ``EPOCH``, the ``STATUS`` fields when nothing is in flight, during a walk and
 with misses waiting, and every counter after directed sequences whose events
 the specification fixes.
@@ -132,7 +153,7 @@ the specification fixes.
 3 Runs
 ======
 
-The bench has ten runs, listed below with what each covers. R1 to R12 are
+The bench has eleven runs, listed below with what each covers. R1 to R12 are
 the findings of the design review, and S1 to S5 are the later review cases of
 the same document.
 
@@ -191,15 +212,25 @@ Run                                     Content
                                         every tracker entry outstanding at reset with fills 0 to
                                         50 cycles later, reset while the link is being raised,
                                         random resets in traffic
-``+test=registers``                     every register, unlisted addresses, read-only writes,
-                                        back-to-back accesses, every counter after known events,
-                                        ``STATUS`` in a walk and with misses waiting, force bit,
+``+test=registers``                     every register, ``CONTROL`` bit 1 read back and
+                                        written with 0 again, unlisted addresses, read-only
+                                        writes, back-to-back accesses, every counter after
+                                        known events, ``STATUS`` in a walk and with misses
+                                        waiting, force bit,
                                         register requests in reset, notices around the end of a
                                         reset, register reads in traffic
 ``+test=random +seed=1``                random mix over 13 regions with 6 lines a set, one pair
                                         of regions on one entry, random L2 latencies and credit
                                         limits, notice storms, resets and register reads
 ``+test=random +seed=2 +sram_random``   the same with another seed and random macro contents
+``+test=filter_off``                    ``CONTROL`` bit 1 (release 1.1): read back, kept over
+                                        acquires, writes of both bits loaded from three edges
+                                        before an acquire's acceptance to one after its
+                                        clearing edge, reads at the clearing edge, the clearing
+                                        edge of quiet and back-to-back full invalidates, notices
+                                        and a table conflict with the bit set, the bit set in
+                                        traffic, resets with the bit set and accesses across
+                                        them (section 9)
 ======================================  =========================================================
 
 The review findings and cases are covered by the runs below.
@@ -256,6 +287,8 @@ Run                                     Figures
 ``+test=registers``                     ``hit_latency_cycles``, ``notice_forward_cycles``,
                                         ``acquire_cycles``
 ``+test=random``                        ``notice_forward_cycles``, ``acquire_cycles``
+``+test=filter_off``                    ``hit_latency_cycles``, ``notice_forward_cycles``,
+                                        ``acquire_cycles``
 ======================================  ===================================================
 
 4 Figures
@@ -305,6 +338,16 @@ open.
 * With one notice in eight cycles through the walk of a full cache, up to 17
   notices can arrive in one walk while the buffer holds 16. The bench holds
   the block to the statement that nothing is lost at that rate.
+* The clearing edge of an acquire is taken as the edge before its completion
+  is sampled. The filter-off run places writes on it only on a quiet block.
+  For a full invalidate it uses the specified clearing edge *k* + 3, and a
+  completion at another edge fails against section 9.3. For a filtered
+  acquire, whose completion has only an upper bound, it uses the completion
+  time of a quiet filtered acquire, and fails as a bench error if the
+  completion then moves.
+* Bit 0 of ``CONTROL`` is not checked in a read taken while an acquire is
+  open, since the completion, and with it the clearing edge, may be delayed
+  by other responses.
 
 6 Running
 =========
@@ -432,3 +475,115 @@ inputs it found a difference at the write enable of tag way 1 in frame 260,
 so the mutant is not equal to the design. The mutant stays unclassified
 because the only stimulus that shows it is one that the specification
 forbids.
+
+8 Changes for release 1.1
+=========================
+
+The released runs keep their stimulus, checks and figures, with the changes
+below.
+
+=====================================  =====================================================
+Change                                 Effect
+=====================================  =====================================================
+``CONTROL`` model (section 1.2)        every read of ``CONTROL`` in every run is checked,
+                                       bit 1 included
+``+test=registers``                    the write of ``FFFFFFFE`` to ``CONTROL`` must read
+                                       back 2 (bit 1 set, bit 0 and bits [31:2] clear); the
+                                       run then writes 0, so its later counters see filtered
+                                       acquires as before
+Register accesses                      can be taken at a planned edge, and presented during
+                                       a reset or in the first cycle after it
+Acquire records                        hold the ``CONTROL`` prediction, made from the bits
+                                       as they stand after the acceptance edge
+=====================================  =====================================================
+
+On the release 1.1 RTL every released run passes with the figures of release
+1.0: ``load_hit_gbps`` 70.41, ``hit_latency_cycles`` 8,
+``notice_forward_cycles`` 3, ``notice_visible_cycles`` 0 and
+``acquire_cycles`` 137. With the filter-off run added, lines and branches
+of the release 1.1 RTL are fully covered (602 of 602 lines, 227 of 227
+branches). The mutants check catches 29 of 30 mutants over all modules and
+18 of 20 in control logic, and the three survivors are mutants 19, 95 and
+102 of section 7, for the reasons given there.
+
+On the release RTL without the change, the registers run and the
+filter-off run fail at their first read of ``CONTROL`` after a write that
+sets bit 1, because the bit reads 0.
+
+9 Filter-off run
+================
+
+``+test=filter_off`` exercises bit 1 of ``CONTROL`` (interface
+specification, sections 8.2, 9.2 and 9.3). Sixteen kept lines, of regions
+that no notice names, stay present through the run. Before each acquire a
+fresh region is noticed with two of its lines present. After each acquire
+the run reads ``ACQUIRES``, ``FULL_INVALIDATES``, ``LINES_INVALIDATED`` and
+``CONTROL``, then loads every kept and noticed line. After a filtered acquire
+the kept lines are known hits (latency 8, no L2 read) and only the noticed
+lines miss. After a full invalidate every line misses and sends one L2 read,
+and ``LINES_INVALIDATED`` does not move.
+
+Writes are placed by load edge *w* against an acquire A1 accepted at a
+planned edge *k* on a quiet block, with clearing edge *c*. When A1 is a full
+invalidate, *c* is *k* + 3. When it is filtered, *c* is taken from a quiet
+filtered acquire, 136 cycles after acceptance in this release. Each case also
+checks the next acquire A2 and what ``CONTROL`` reads after A1 and after A2.
+The cases at *k* and *k* + 1 lie on either side of the edge at which the
+block reads ``CONTROL`` for A1, and are run together at the end of the run.
+
+=========================  ==================================  ==================================
+Case                       Load edge *w*                       Expected
+=========================  ==================================  ==================================
+Read back                  any                                 bits [1:0] as written, bits
+                                                               [31:2] zero
+Bit 1 kept                 before the first of six acquires    each one full invalidate, counted
+                                                               once, bit 1 still set
+Bit 1 set                  *k* - 3, *k* - 2, *k* - 1, *k*      A1 and A2 full invalidates
+Bit 1 set                  *k* + 1, *k* + 3, *k* + 8,          A1 filtered, A2 full invalidate,
+                           *k* + 70, *c* - 1, *c*, *c* + 1     bit 1 reads 1 after both
+Bit 1 cleared              *k* - 1, *k*                        A1 and A2 filtered
+Bit 1 cleared              *k* + 1, *c*                        A1 full invalidate, A2 filtered
+Bit 0 set                  *k* - 2, *k* - 1, *k*               A1 full invalidate, bit 0 then
+                                                               clear, A2 filtered
+Bit 0 set                  *k* + 1, *k* + 70, *c* - 1          the 1 is lost: A1 and A2 filtered
+Bit 0 set                  *c*, *c* + 1                        A1 filtered, A2 full invalidate
+Bit 0 set, A1 forced       *k* + 1, *c* - 1                    lost, A2 filtered
+Bit 0 set, A1 forced       *c*, *c* + 1                        kept, A2 full invalidate
+Bit 0 cleared              *k* - 1, *k*                        A1 filtered
+Bit 0 cleared              *k* + 1                             A1 full invalidate, bit 0 clear,
+                                                               A2 filtered
+Both bits set              *k* - 1, *k*                        A1 one full invalidate, then bit
+                                                               0 clear and bit 1 set
+Both bits set              *k* + 1, *c*                        A1 filtered, A2 one full
+                                                               invalidate, then bit 1 alone set
+Both bits held             *c* (3), *k* + 40 (2)               A1 and A2 one full invalidate
+                                                               each, bit 1 kept
+Read of ``CONTROL``        read taken at *c* - 1 and at *c*    bit 0 reads 1, then 0
+Full invalidate            none, quiet block, bit 1 alone,     clearing edge *k* + 3
+                           both bits, both bits with a table
+                           conflict
+Full invalidates back to   none, two acquires presented        the second accepted at *c* + 1 of
+back                       together                            the first or later, both clearing
+                                                               at *k* + 3
+=========================  ==================================  ==================================
+
+Two planted copies of the design show that the cases at *k* and *k* + 1 hold
+the edge at which ``CONTROL`` is read. A copy that reads the bits one edge
+early, as they stand after *k* - 1, fails at "bit 1 set at the acceptance
+edge" with ``FULL_INVALIDATES`` 0 where 1 is expected. A copy that reads
+them after *k* + 1 as well fails at "bit 1 set after the acceptance edge"
+with ``FULL_INVALIDATES`` 1 where 0 is expected.
+
+The run then checks, with bit 1 set, that notices are filtered, recorded and
+counted as with the filter on, and that a table conflict still counts while
+the acquire is one full invalidate. It sets bit 1 in the middle of traffic
+of loads, stores, misses, notices and acquires: ``FULL_INVALIDATES`` counts
+at least the acquires accepted at or after the load edge, and in the traffic
+that follows it equals ``ACQUIRES`` while ``LINES_INVALIDATED`` stays 0. It
+resets the block alone in traffic with both bits set, after which
+``CONTROL`` reads 0 and acquires filter again. Across resets it checks a
+write of bit 1 and a read presented in the first cycle after the reset, a
+read presented while ``rst_n`` is low, and a write in progress when the
+reset begins and held through it: each is taken at the second edge that
+samples ``rst_n`` high, and a write of bit 1 acts on the first acquire after
+the reset.
