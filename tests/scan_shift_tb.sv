@@ -93,6 +93,7 @@ module scan_shift_tb;
   // ==========================================================================
 
   int                  flops;
+  int                  spread;
   int                  bound;
   int                  cycles;
   bit [CHAINS-1:0]     pattern [];
@@ -121,6 +122,8 @@ module scan_shift_tb;
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    // An ECO that adds a flop to one chain names a wider spread.
+    if (!$value$plusargs("spread=%d", spread)) spread = 1;
     void'($urandom(seed));
 
     // A chain longer than this is more than one flop over the mean.
@@ -202,7 +205,7 @@ module scan_shift_tb;
       longest  = lengths[chain] > longest  ? lengths[chain] : longest;
     end
 
-    if (broken == 0 && longest - shortest <= 1 && total == flops) begin
+    if (broken == 0 && longest - shortest <= spread && total == flops) begin
       $display("scan-shift: PASS %0d chains of %0d to %0d flops, %0d in all, %0d bits each",
                CHAINS, shortest, longest, total, PATTERN);
       $finish;

@@ -7,6 +7,7 @@ NETLIST       ?= $(FLOW_DIR)/6_final.v
 CHECKS_DIR    ?= build/checks
 TEST_THREADS  ?= 4
 TEST_SEED     ?= 1
+SCAN_SPREAD   ?= 1
 CHECK_SECONDS ?= 600
 CELL_MODELS    = $(CHECKS_DIR)/cells/cells.v
 MACRO_MODELS   = $(sort $(wildcard tb/models/*.v))
@@ -36,7 +37,7 @@ scan-shift: $(CELL_MODELS)
 	$(call file_list,$(CHECKS_DIR)/scan_shift/files.f,$(MACRO_MODELS) $(CELL_MODELS) $(NETLIST) tests/scan_shift_tb.sv)
 	@flops=$$(grep -cE '^\s*SDFH\w+_ASAP7_75t_\w+ ' $(NETLIST) || true); \
 	 $(RUN_BENCH) scan-shift $(CHECKS_DIR)/scan_shift/sim.log $(CHECK_SECONDS) \
-	    $(SIMULATE_BENCH) $(CHECKS_DIR)/scan_shift/files.f scan_shift_tb $(TEST_SEED) $(TEST_THREADS) +flops=$$flops
+	    $(SIMULATE_BENCH) $(CHECKS_DIR)/scan_shift/files.f scan_shift_tb $(TEST_SEED) $(TEST_THREADS) +flops=$$flops +spread=$(SCAN_SPREAD)
 
 # -----------------------------------------------------------------------------
 # Four-state reset from an unknown start, RTL then netlist
