@@ -23,15 +23,26 @@ include eco/eco.mk
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_DIR)/function
 
-# Continuous integration: function checks, the flow through global placement,
-# equivalence of the placed netlist, early sign-off and the floorplan check
-test: function place equiv early check_floorplan
-	@echo "test: 5 passed, 0 failed"
+# Continuous integration: function checks of both configurations, the flow
+# through global placement, equivalence of the placed netlist, early
+# sign-off, the floorplan check, and the ECO on the release layout with
+# equivalence of its netlist to the patched RTL
+test: function eco_function place equiv early check_floorplan eco_equiv
+	@echo "test: 7 passed, 0 failed"
 
 # Every check, on the layout rebuilt from the committed files, then the
 # project's own checks of what the sign-off command does not measure and
-# the hand-off views.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# the hand-off views. RELEASE=1.0 signs off the release 1.0 layout with its
+# own configuration, and the default signs off the release 1.1 ECO layout.
+# SIGNOFF_FLAGS=--record renews that configuration's rows of runs/signoff.csv.
+RELEASE ?= 1.1
+
+ifeq ($(RELEASE),1.0)
 signoff: final views
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) check_floorplan clock_report bus_report bus_build hold_report reset_report port_report layer_use scan-shift reset-x netlist-latency check_views
+else
+signoff: eco_final eco_views
+	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco
+	$(MAKE) eco_checks eco_check_views eco_equiv eco_report
+endif

@@ -119,10 +119,10 @@ ECO_CHECKS = $(ECO_DIR)/checks
 ECO_MAKE   = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FINAL) $(foreach kind,odb gds,-o $(ECO_FINAL)/6_final.$(kind))
 
 .PHONY: eco_final eco_checks eco_views eco_check_views eco_floorplan eco_equiv eco_report \
-        eco_scan_shift eco_reset_x eco_netlist_latency
+        eco_scan_shift eco_reset_x eco_netlist_latency eco_function eco_pictures
 
 eco_final: eco
-	@mkdir -p $(ECO_FINAL)
+	@mkdir -p $(ECO_FINAL)/reports
 	@for kind in odb def v spef gds; do ln -sfn ../8_final.$$kind $(ECO_FINAL)/6_final.$$kind; done
 
 # The new flop joins the chain that passes it, so chains may differ by two.
@@ -138,7 +138,7 @@ eco_checks: eco_final eco_floorplan
 ECO_NETLIST ?= $(ECO_DIR)/8_final.v
 
 eco_scan_shift:
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS) SCAN_SPREAD=2
 
 eco_reset_x: eco_sources
 	$(MAKE) --no-print-directory reset-x NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS) RTL_FILES="$(ECO_RTL_FILES)"
@@ -155,5 +155,24 @@ eco_check_views:
 # -----------------------------------------------------------------------------
 # Equivalence of the ECO netlist with the patched RTL
 # -----------------------------------------------------------------------------
-eco_equiv: eco_final $(ECO_DIR)/1_synth.v
-	$(call eco_run,equiv,$(EQUIVALENCE) $(ECO_DIR)/equiv $(ECO_DIR)/8_final.v $(ECO_DIR)/synth/stages $(THREADS) $(ECO_RTL_FILES))
+# The ECO netlist is past the clock tree, whose builder copies clock gates.
+eco_equiv: $(ECO_DIR)/8_final.odb $(ECO_DIR)/1_synth.v
+	$(call eco_run,equiv,env CLONED_GATES=allow $(EQUIVALENCE) $(ECO_DIR)/equiv $(ECO_DIR)/8_final.v $(ECO_DIR)/synth/stages $(THREADS) $(ECO_RTL_FILES))
+
+# -----------------------------------------------------------------------------
+# Sign-off of the ECO
+# -----------------------------------------------------------------------------
+# Lock, design and bench of the ECO configuration need only the sources.
+eco_function: eco_sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_DIR)/eco_function
+
+# -----------------------------------------------------------------------------
+# Pictures of the ECO layout
+# -----------------------------------------------------------------------------
+# The whole block as the release picture shows it, and a close view of the
+# register port with the function's cells highlighted
+eco_pictures: $(ECO_DIR)/8_final.odb
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(ECO_DIR)/8_final.def IMAGE=$(ECO_DIR)/$(DESIGN)_eco.png PICTURE_LAYERS="M4 M5 M6 M7" \
+	    openroad -exit -no_splash flow/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(ECO_DIR)/8_final.def IMAGE=$(ECO_DIR)/$(DESIGN)_eco_port.png PICTURE_AREA="98 0 126 18" \
+	    openroad -exit -no_splash eco/picture.tcl > $(ECO_DIR)/logs/picture_port.log 2>&1
