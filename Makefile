@@ -23,12 +23,13 @@ include eco/eco.mk
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_DIR)/function
 
-# Continuous integration: function checks of both configurations, the flow
-# through global placement, equivalence of the placed netlist, early
-# sign-off, the floorplan check, and the ECO on the release layout with
-# equivalence of its netlist to the patched RTL
-test: function eco_function place equiv early check_floorplan eco_equiv
-	@echo "test: 7 passed, 0 failed"
+# Continuous integration: function checks of the release configuration,
+# lock, design and bench of the ECO configuration on the patched sources,
+# the flow through global placement, equivalence of the placed netlist,
+# early sign-off and the floorplan check. The ECO layout and its equivalence
+# are left to make signoff.
+test: function eco_function place equiv early check_floorplan
+	@echo "test: 6 passed, 0 failed"
 
 # Every check, on the layout rebuilt from the committed files, then the
 # project's own checks of what the sign-off command does not measure and

@@ -18,6 +18,12 @@ that other agents wrote in the closing epoch. The block is one flat level,
 ASAP7. It runs on one clock, ``clk``, at 909 ps in the functional mode
 ``func`` and at 10 ns in the scan shift mode ``shift``.
 
+This document describes release 1.1. Release 1.1 adds bit 1 of CONTROL,
+filter off, to ``register_port`` by an ECO on the release 1.0 layout. The
+units, pipelines, floorplan and clocking below are those of release 1.0, and
+the ECO's cells, scan link and hold cells are given in the filter-off ECO
+plan and its run record.
+
 What is seen at the ports and registers, the latency rule and the outcome
 of requests that meet are given in the Brickwork-L1D interface specification
 and are not repeated here. This document gives the
@@ -54,7 +60,8 @@ Unit                 Function
                      table writer, copy arbitration between writer and walk
 ``acquire_walk``     epoch counter, walk start, set sweep, region compare,
                      valid clear, full-invalidate flags
-``register_port``    register decode, CONTROL, STATUS and event counters
+``register_port``    register decode, CONTROL (two bits from release 1.1),
+                     STATUS and event counters
 wrappers             ``sram_256x64``, ``sram_128x64``, ``sram_256x34``,
                      ``clock_gate``
 ===================  ==========================================================

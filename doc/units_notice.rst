@@ -157,7 +157,8 @@ and ``full_invalidate`` are as the tag array defines them.
 Port                         Dir  Width  Function
 ===========================  ===  =====  ===============================================
 ``acquire_accept``           in   1      from request control
-``force_full``               in   1      CONTROL bit 0, sampled with ``acquire_accept``
+``force_full``               in   1      CONTROL bit 0 or bit 1 (release 1.1), sampled
+                                          with ``acquire_accept``
 ``acquire_done``             out  1      register, high in the cycle of the last clear
 ``head_valid``               in   1      with ``head_stamp``, a closing notice buffered
 ``head_stamp``               in   1
