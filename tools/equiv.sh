@@ -54,6 +54,11 @@ if [ -n "$unknowns" ]; then
     sed 's/^/equiv:   /' <<< "$unknowns"
 fi
 
+# A routed netlist's clock gates are copied towards their registers by the
+# tree builder, so its registers may take copies of the RTL's gates. The
+# caller allows that only for a netlist past the clock tree.
+cloned_gates=${CLONED_GATES:-refuse}
+
 liberty=$(printf "'%s', " $libraries)
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -70,6 +75,7 @@ reset: {rst_n: 0}
 reset_cycles: 3
 constants: {scan_en: 0}
 ignored_cells: ['TAPCELL*']
+cloned_gates: $cloned_gates
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: 1200
