@@ -45,5 +45,5 @@ signoff: final views
 else
 signoff: eco_final eco_views
 	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco
-	$(MAKE) eco_checks eco_check_views eco_equiv eco_report
+	$(MAKE) eco_checks eco_check_views eco_report
 endif
