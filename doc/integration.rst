@@ -16,13 +16,19 @@ east, the L2 port and incoming notices are on the north, and the notice
 forward, register port, clock, reset and scan are on the south. The block
 is meant to be placed unrotated (R0), so that each group of ports faces its
 neighbour. Ports, registers and behaviour are specified in the interface
-specification, and the floorplan and clocking in the plan.
+specification, and the floorplan and clocking in the plan. These notes
+describe release 1.1, whose layout is the release 1.0 layout with the
+filter-off ECO (filter-off ECO plan). The outline, pins, grid and clock
+entry are those of release 1.0.
 
 2 Views
 =======
 
-``make views`` writes the hand-off views into ``build/flow/views`` from the
-final database, and ``make check_views`` checks them. They are listed below.
+``make eco_views`` writes the hand-off views of release 1.1 into
+``build/eco/final/views`` from the ECO's final database, and ``make
+eco_check_views`` checks them. ``make views`` and ``make check_views`` do the
+same for the release 1.0 layout in ``build/flow/views``. The files are listed
+below.
 
 ==================================  ==========================================
 File                                Content
@@ -54,15 +60,20 @@ view to be below the slow view's.
 The views include the block's clock tree. Clock-to-output arcs run from the
 ``clk`` pin through the tree to the port, and the setup and hold arcs of the
 inputs allow for it. The insertion delay that the views state is given below
-for the sharpest clock edge in their tables, from the views of layout F8
-written in run W5.
+for the sharpest clock edge in their tables.
 
-=========  ==============  ==============
-Corner     Early (ps)      Late (ps)
-=========  ==============  ==============
-SS         240.21          318.44
-FF         148.77          197.14
-=========  ==============  ==============
+=========  ===================  ===================
+Corner     Release 1.1 (ps)     Release 1.0 (ps)
+           early / late         early / late
+=========  ===================  ===================
+SS         243.24 / 325.46      240.21 / 318.44
+FF         151.68 / 203.25      148.77 / 197.14
+=========  ===================  ===================
+
+The release 1.1 views are written on parasitics extracted as sign-off
+extracts them, with the platform's via resistances, and the release 1.0
+views on the layout tool's own extraction. The tree is the same, and the 3
+to 7 ps of extra insertion come from the via resistances alone.
 
 The macros' own timing views are typical only and are derated by 10% in the
 block's constraints, so every figure that passes through a macro is an
@@ -87,9 +98,15 @@ blocks stacked in a column join with straight vertical wires. The notice
 path has three registers in every instance, so the forward latency is the
 same everywhere.
 
-Thirty-seven inputs are never read and have no timing arcs:
-``req_addr[5:0]`` (a request is a whole line) and ``reg_wdata[31:1]``
-(only bit 0 of CONTROL is writable). They may be tied or left driven.
+Thirty-six inputs are never read and have no timing arcs:
+``req_addr[5:0]`` (a request is a whole line) and ``reg_wdata[31:2]``
+(only bits 0 and 1 of CONTROL are writable). They may be tied or left
+driven. ``reg_wdata[1]`` is read from release 1.1 on, so it must be driven
+like the other register port inputs.
+
+Software that turns the region filter off writes 2 to CONTROL, and writes 3
+rather than 1 to force one full invalidate while keeping the filter off. A
+reset of the block clears both bits (interface specification, section 9.3).
 
 4 Clock, reset and scan
 =======================
@@ -105,21 +122,21 @@ block's port registers, which the timing views already include.
 Each port group is timed against the external delay of the interface
 specification, section 12, counted from the mean arrival at the block's
 registers, with a minimum delay of 0. The written SDC names the register
-that stands for the mean. The worst slack of each group on layout F8 is
-listed below, from ``make port_report`` on the flow's own extraction in the
-``func`` mode.
+that stands for the mean. The worst slack of each group on the release 1.1
+layout is listed below, from the port report of ``make eco_checks``, with
+parasitics extracted as sign-off extracts them, in the ``func`` mode.
 
 ======  =========  =====  ========  ========  =======
 Edge    Direction  Ports  External  Setup SS  Hold FF
                           (ps)      (ps)      (ps)
 ======  =========  =====  ========  ========  =======
-west    in         699    365       +76.9     +5.9
-west    out        1      365       +160.1    +90.7
-east    out        523    410       +142.2    +31.3
-north   in         557    500       +35.9     +6.2
-north   out        627    500       +107.8    +19.9
-south   in         51     455       +91.4     +14.1
-south   out        70     455       +153.1    +21.6
+west    in         699    365       +77.7     +6.1
+west    out        1      365       +178.8    +92.6
+east    out        523    410       +155.1    +24.7
+north   in         557    500       +36.3     +6.6
+north   out        627    500       +115.2    +18.8
+south   in         51     455       +99.8     +10.6
+south   out        70     455       +168.4    +24.3
 ======  =========  =====  ========  ========  =======
 
 The north inputs hold the block's worst setup path (``l2_link_ack`` to the
@@ -143,16 +160,27 @@ have an inverting output, so a chain inverts once for each flop.
 height of the core, each net's straps 10.8 um apart and between the other's.
 The parent connects them on M9. The block's static drop, fed at these
 straps, is 1.01% on VDD and 1.15% on VSS of 0.70 V at the typical corner
-(run W5, with the macro powers of the specification, an estimate). The drop
-of the parent's grid to these straps adds to it, so the parent must stay
-within 1.99% on VDD and 1.85% on VSS to keep the whole within the
-specification's 3%. The block draws 157.6 mW at the typical corner on the
-sustained workload (run W5), of which 135.0 mW is the macros' estimate.
+(run W6 on the release 1.1 layout, with the macro powers of the
+specification, an estimate). The drop of the parent's grid to these straps
+adds to it, so the parent must stay within 1.99% on VDD and 1.85% on VSS to
+keep the whole within the specification's 3%. The block draws 157.6 mW at
+the typical corner on the sustained workload (run W6), of which 135.0 mW is
+the macros' estimate. The ECO changed neither figure by more than 0.1 mW.
 
 6 Hold at the parent
 ====================
 
-The block meets hold at FF with +3.2 ps (run W5) against its own clock pin.
+Release 1.1 leaves a hold margin of 6 ps inside the block. Every endpoint
+reads at least +6.05 ps of hold slack at FF, +8.3 ps at TT and +10.3 ps at
+SS, in both modes (run W6), where release 1.0 read +3.2 ps at FF. The flat
+timing of a parent reads hold inside a block of this kind 4 to 6 ps worse
+than the block alone, because the parent's clock tree and its extraction of
+the block's clock pin differ from the block's own, and the block is placed
+228 times, so the margin is kept in the block rather than left to the
+parent. The ECO padded the 85 ends that read under 6 ps at any corner on
+parasitics extracted as sign-off extracts them (run record of the
+filter-off ECO).
+
 Hold at the ports depends on the parent's clock arrival at ``clk`` relative
 to its neighbours' launching registers, and is checked at the parent with
 the fast view.
