@@ -16,7 +16,8 @@ header, so the start is the release layout F8. The change is made in two
 scripted stages of the layout tool, ``eco/function.tcl`` and
 ``eco/hold.tcl``, each followed by an extraction as sign-off extracts
 (``eco/extract.tcl``). ``make eco`` runs them, and ``make eco_report`` reads
-the slack of both modes at SS, TT and FF before and after.
+the slack of both modes at SS, TT and FF before and after. The function
+step's layout is E1 and the hold step's E2 in the table of runs.
 
 2 Function step
 ===============
@@ -133,6 +134,18 @@ which 135.0 mW is the macros' estimate. The cells of the layout went from
 56,695 to 56,797: 7 for the function and 95 for hold. Port-register skew is
 22.3 ps at SS, IR drop 1.01% on VDD and 1.15% on VSS, and the DRC deck found
 no judged marker in its 99 windows, as on the start.
+
+The project's own checks of W6 on E2 passed: floorplan (54.5%
+utilization, chains of 912 to 914 flops with the spread of two allowed),
+clock report (worst port group 22.2 ps off the mean at SS), bus report
+(+128.9 ps worst setup, +6.2 ps worst hold), hold report (2,321 hold
+cells), reset, port and layer reports, scan shift through all 16 chains,
+four-state reset on the patched RTL and the ECO netlist, and the netlist
+latency check with all 11 runs (hit 8, notice visible 0, forward 3, acquire
+137, 70.41 GB/s). The views check passed. The make run then went on into
+the equivalence tool's check of the ECO netlist, which was stopped after it
+had been left undecided in earlier runs, and which ``make signoff`` no
+longer runs.
 
 7 Not done
 ==========

@@ -30,6 +30,10 @@ F6    4f8d6bf      M6 and M7 grid straps         routed     +56.4   0    -13.4  
 F7    4f8d6bf      routed port budgets, hold     sign-off   +62.8   0    +8.5   0         0    56% of 43,653 um2
                    ECO
 F8    4f8d6bf      hold repair at its cause      sign-off   +36.5   0    +3.2   0         0    55% of 43,653 um2
+E1    4f8d6bf and  filter-off ECO on F8: seven   routed     +37.0   0    +0.3   0         0    55% of 43,653 um2
+      ECO patch    cells, 17 nets
+E2    4f8d6bf and  hold to 6 ps on sign-off's    sign-off   +36.5   0    +6.05  0         0    55% of 43,653 um2
+      ECO patch    extraction, 95 cells
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records
@@ -45,9 +49,14 @@ faults planted for the project's own checks), ``acquires_hang_f3.rst``
 unknowns of the RTL and the strict equivalence proof), ``hold_repair.rst``
 (the hold cells of F7 by cause, trials H0 to H13 and layout F8),
 ``signoff_f8.rst`` (the whole sign-off run W5 on F8) and
-``release_1_0.rst`` (the release run R1 of release 1.0). ``signoff.csv``
-holds the figures of the whole run W5 on F8, written by the sign-off
-command (``make signoff SIGNOFF_FLAGS=--record``).
+``release_1_0.rst`` (the release run R1 of release 1.0),
+``eco_filter_off.rst`` (the filter-off ECO, layouts E1 and E2, and its whole
+sign-off run W6) and ``release_1_1.rst`` (the release run R2 of release
+1.1). ``signoff.csv`` holds the figures of the whole run W5 on F8 and of
+the whole run W6 on E2, written by the sign-off command (``make signoff
+SIGNOFF_FLAGS=--record``). E1's figures are the ECO's own reading on
+sign-off's extraction (``make eco_report``), and its overflow is that of
+the incremental global route.
 From F1 on, WNS and hold are sign-off's at SS and FF with extracted
 parasitics, overflow is global routing's, and DRC counts the deck's markers
 in the checked windows (the router's own checker found none).
