@@ -14,7 +14,7 @@ ECO_CONFIG    = signoff/$(DESIGN)_eco.toml
 
 eco_sources: $(ECO_DIR)/sources.done
 eco_synth:   $(ECO_DIR)/1_synth.v
-eco:         $(ECO_DIR)/8_final.odb $(ECO_DIR)/8_final.spef $(ECO_DIR)/8_final.gds
+eco:         $(ECO_DIR)/1_synth.v $(ECO_DIR)/8_final.odb $(ECO_DIR)/8_final.spef $(ECO_DIR)/8_final.gds
 
 # $(call eco_stamp,NAME,FILES,WORDS)
 define eco_stamp
