@@ -34,6 +34,8 @@ E1    4f8d6bf and  filter-off ECO on F8: seven   routed     +37.0   0    +0.3   
       ECO patch    cells, 17 nets
 E2    4f8d6bf and  hold to 6 ps on sign-off's    sign-off   +36.5   0    +6.05  0         0    55% of 43,653 um2
       ECO patch    extraction, 95 cells
+R2    4f8d6bf and  release run of 1.1, clean     sign-off   +36.5   0    +6.05  0         0    55% of 43,653 um2
+      ECO patch    clone of e0a555a
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records
