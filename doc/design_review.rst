@@ -186,16 +186,18 @@ E8    A driver that writes 1 to force one full  high      None in the design: th
 E9    The plan had no test change, so the new   high      The plan lists the testbench patch, and the   sign-off of the ECO (bench, coverage,
       logic was unverified and one scan chain             scan check counts each chain's length from    mutants, gatesim); ``make eco_scan_shift``
       grows.                                              the netlist.
-E10   The plan's gate-level text implied new    medium    The plan lists the seven new cells: one       frozen check and equivalence of the ECO
-      take and write registers, and a hand                scan flop and six gates on the release's own  netlist (sign-off and ``make
-      edit could not be rebuilt.                          decode. The edit is a scripted stage on the   eco_equiv``)
+E10   The plan's gate-level text implied new    medium    The plan lists the seven new cells: one       sign-off ``frozen``, ``equiv`` and
+      take and write registers, and a hand                scan flop and six gates on the release's own  ``rtl`` of runs W6 and R2
+      edit could not be rebuilt.                          decode. The edit is a scripted stage on the
                                                           rebuilt database.
 E11   Hold padding after the last setup repair  medium    The hold step times both modes at SS, TT and  sign-off slack of both modes at three
       could break setup, and shift mode and               FF, hold repair may not break setup, and      corners; ``make port_report`` on the ECO
       port budgets were not named.                        setup is read again after it.                 layout
-E12   Equivalence was planned against a         low       The equivalence check proves the ECO netlist  ``make eco_equiv``; sign-off ``rtl``
-      synthesis of the patched RTL only.                  against the patched RTL, and sign-off         and ``equiv``
-                                                          compares it with both.
+E12   Equivalence was planned against a         low       Sign-off's ``rtl`` check compares the ECO     sign-off ``rtl`` and ``equiv`` of runs
+      synthesis of the patched RTL only.                  netlist with the patched RTL and its          W6 and R2; ``make eco_equiv`` was left
+                                                          ``equiv`` check with the synthesis. The       undecided (tools notes, section 3)
+                                                          equivalence tool left the routed netlist
+                                                          undecided.
 E13   The edge at which a CONTROL read          low       A read taken at *t* returns the bits as they  ``+test=filter_off`` (reads taken at
       samples the bits was not stated.                    stand after *t* (section 9.3).                *c* - 1 and *c*)
 E14   A write loaded at the acceptance edge     high      Section 9.3 corrected: the acceptance is      ``+test=filter_off`` (writes loaded at

@@ -64,9 +64,10 @@ read gate (AO31)            bit 1 into ``read_data_q[1]`` for ``CONTROL``
 port buffer                 ``reg_wdata[1]``, unread in release 1.0
 ==========================  =============================================
 
-The netlist after the ECO is proved equal to the patched RTL by the
-equivalence check and by the sign-off command, which also compares it with a
-synthesis of the patched RTL.
+The netlist after the ECO is compared with the patched RTL by the sign-off
+command's ``rtl`` check and with a synthesis of the patched RTL by its
+``equiv`` check. The project's equivalence check was also run on it and left
+it undecided (tools notes, section 3).
 
 The testbench change is a patch beside the RTL patch. It teaches the
 reference model bit 1, adapts the released runs where they wrote 1 to
