@@ -1019,3 +1019,96 @@ chain, a state register without reset, a late notice forward, a fast view
 taken from the slow corner and a turned macro). The sign-off command plants
 each in a copy of the project and requires the check to pass without it and
 fail with it.
+
+12 Spare cells
+==============
+
+12.1 Purpose
+------------
+
+The block is placed 228 times, so a fix after tape-out that needs new base
+layers is costly. Release 2.0 holds spare cells in its base layers, so that a
+small logic fix can be made by changing metal and via masks only. A fix
+disconnects a spare's inputs from their tie, wires them and its output to
+the nets of the fix, and reroutes the touched nets.
+
+12.2 Mix and count
+------------------
+
+Each cluster holds the cells below, in LVT, the flavour of most of the
+logic. The drives are those that repair uses most, so that a spare can take
+the place of a logic cell on a short net without a buffer.
+
+===========  =====  =============================================================
+Cell         Count  Reason
+===========  =====  =============================================================
+``INVx2``    3      inverted control output or enable, polarity of a new term
+``BUFx2``    2      rebuffering a net that a fix loads, delay on a new short path
+``NAND2x1``  3      any two-input function with the inverters, the cheapest gate
+``NOR2x1``   3      as ``NAND2x1``, for terms active low
+``AND2x2``   2      qualifying an existing enable with a new term in one stage
+``OR2x2``    2      adding a condition to a valid, clear or select in one stage
+``AO21x1``   2      extra term in a hit, match or ready condition (``a & b | c``)
+``OA21x2``   2      extra qualifier on an OR-ed condition (``(a | b) & c``)
+``AO22x1``   2      two-way selection, such as a read-back multiplexer
+``XOR2x1``   1      compare or parity bit, polarity under control
+``SDFHx1``   2      a new state bit, such as a register bit, or a retimed signal
+===========  =====  =============================================================
+
+That is 24 spare cells a cluster. A new CONTROL bit with its read-back, for
+example, needs one flop, an ``AO22x1`` for its load and an ``AO21x1`` or
+``AO22x1`` into the read multiplexer, so one cluster can serve two such
+bits. The 27 clusters hold 648 spare cells and 81 tie cells, 1.3% of the
+cells of the block. The spares count in every figure (cells, area,
+leakage, power and utilization).
+
+12.3 Clusters
+-------------
+
+Cluster sites lie on a grid of 7 columns and 4 rows over the core, at a
+pitch of 40.0 x 38.9 um, so that every point of a grid cell lies within
+27.9 um of its centre. A grid point over a macro or its halo moves to the
+nearest free spot, which is a column-pair channel, the request band, the
+tag and region columns or the north band. A site that lands within 12 um of
+an earlier one is dropped. This leaves 27 sites.
+
+The floorplan check measures, for each unit, the distance from the centroid
+of its cells to the nearest site and the share of its cells within 30 um of
+one. The table below gives the figures on the placed release 2.0 layout
+(F9). The data array's cells are its column stations in the pair channels,
+and the crossbar sits in the east band.
+
+=====================  ==============  ===========================
+Unit                   Centroid to     Cells within 30 um
+                       nearest site    of a site
+=====================  ==============  ===========================
+``register_port``      3.1 um          100% of 413
+``request_control``    15.2 um         99.9% of 1,262
+``tag_array``          4.0 um          100% of 921
+``miss_tracker``       15.8 um         100% of 4,209
+``l2_port``            8.8 um          100% of 2,514
+``notice_unit``        15.9 um         100% of 893
+``region_table``       14.5 um         100% of 551
+``acquire_walk``       21.0 um         100% of 570
+``data_array``         1.0 um          100% of 1,720
+``read_crossbar``      19.5 um         100% of 1,638
+=====================  ==============  ===========================
+
+12.4 Ties, scan and the clock
+-----------------------------
+
+Every input of a spare gate is tied low through a ``TIELOx1`` of its own
+cluster, at most 24 inputs a tie, and every output is open. The gates and
+their ties are dont_touch, so repair neither sizes nor removes them. Each
+cluster's flops have a tie of their own on clock, data, scan enable and
+scan input. The flops are not dont_touch, since the tree builder stops on a
+dont_touch flop, and they are in no scan chain. A fix that uses a spare flop
+connects its clock pin to the nearest leaf of the clock tree, which adds
+one sink to that leaf, and leaves it out of scan unless the fix also splices
+it into the chain that passes it.
+
+The spares are created after global placement and the scan stitch, placed
+at their site by legalization with every other cell held, and then held
+FIRM so that later legalization does not spread them. The hand-off views
+include a spare-cell report that gives each spare's name, master, location
+and nearest unit.

@@ -7,6 +7,7 @@
 
 source flow/settings.tcl
 source flow/scan.tcl
+source flow/spare_sites.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -309,6 +310,7 @@ proc next_stops {net} {
 if {$is_placed} {
     set flops {}
     foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}_* [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops [$inst getName] 0 }
     }
     foreach inst [$block getInsts] {
@@ -370,6 +372,120 @@ if {$is_placed} {
     }
     if {$crossings} { miss "$crossings chain links have no route clear of the macros" }
     lappend checked "chains: [llength $lengths] of [lsort -unique -integer $lengths] flops, $crossings macro crossings"
+}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# A floorplan holds none (SPARES=none). A placed layout holds every cluster
+# at its site with the whole mix, each input on a tie of its own cluster and
+# each output open, and every unit has a cluster within reach.
+set spares_wanted [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : "required"}]
+set clusters [spare_cells $block]
+set sites [spare_sites $block]
+if {$spares_wanted eq "none"} {
+    if {[dict size $clusters]} { miss "[dict size $clusters] spare clusters on a floorplan" }
+} elseif {!$is_placed} {
+    miss "spare cells are judged on a placed layout only"
+} else {
+    set mix_count 0
+    foreach {kind flavour count} $spare_mix { incr mix_count $count }
+    set cluster_count 0
+    set spare_total 0
+    for {set cluster 0} {$cluster < [llength $sites]} {incr cluster} {
+        lassign [lindex $sites $cluster] site_x site_y
+        set cells [expr {[dict exists $clusters $cluster] ? [dict get $clusters $cluster] : {}}]
+        set kinds [dict create]
+        set wrong 0
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            lassign [$inst getLocation] x y
+            if {hypot($x - $site_x, $y - $site_y) > 8.0 * $dbu} {
+                miss "spare [$inst getName] lies [format %.1f [um [expr {hypot($x - $site_x, $y - $site_y)}]]] um from its site"
+            }
+            if {$master eq $spare_tie} continue
+            dict incr kinds $master
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                if {[$mterm getIoType] eq "INPUT"} {
+                    set tie ""
+                    if {$net ne "NULL"} {
+                        foreach pin [$net getITerms] {
+                            if {[$pin isOutputSignal]} { set tie [[$pin getInst] getName] }
+                        }
+                    }
+                    if {![string match [format "${spare_prefix}_%02d_tie_*" $cluster] $tie]} {
+                        miss "spare [$inst getName] pin [$mterm getName] is not tied in its cluster"
+                        incr wrong
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    miss "spare [$inst getName] output [$mterm getName] drives a load"
+                    incr wrong
+                }
+            }
+        }
+        set held 0
+        foreach {kind flavour count} $spare_mix {
+            set master ${kind}_ASAP7_75t_$flavour
+            set found_count [expr {[dict exists $kinds $master] ? [dict get $kinds $master] : 0}]
+            incr held [expr {min($found_count, $count)}]
+        }
+        incr spare_total $held
+        if {$held == $mix_count && !$wrong} { incr cluster_count }
+        if {$held != $mix_count} {
+            miss [format "spare cluster %02d at (%.1f %.1f) holds %d of %d spare cells" \
+                $cluster [um $site_x] [um $site_y] $held $mix_count]
+        }
+        lappend checked [format "spare cluster %02d at (%.1f %.1f): %d of %d spare cells" \
+            $cluster [um $site_x] [um $site_y] $held $mix_count]
+    }
+    foreach cluster [dict keys $clusters] {
+        if {$cluster >= [llength $sites]} { miss "spare cluster $cluster has no site" }
+    }
+
+    # Reach of each unit: the centroid's nearest cluster and the share of its
+    # cells within reach of one. Only registers carry their unit's name in the
+    # flat netlist, so the units are judged on their registers, and every
+    # logic cell of the block counts in the last row.
+    set unit_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        if {[string match ${spare_prefix}_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        dict lappend unit_cells "all cells" [list $x $y]
+        set unit [unit_of [$inst getName]]
+        if {$unit eq "top"} continue
+        dict lappend unit_cells $unit [list $x $y]
+    }
+    proc nearest_site {x y sites} {
+        set best inf
+        foreach site $sites {
+            set best [expr {min($best, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
+        }
+        return $best
+    }
+    dict for {unit points} $unit_cells {
+        set sum_x 0.0
+        set sum_y 0.0
+        set within 0
+        foreach point $points {
+            lassign $point x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            if {[nearest_site $x $y $sites] <= $spare_reach * $dbu} { incr within }
+        }
+        set count [llength $points]
+        set centre [nearest_site [expr {$sum_x / $count}] [expr {$sum_y / $count}] $sites]
+        set share [expr {100.0 * $within / $count}]
+        lappend checked [format "spare reach of %-18s centroid %5.1f um, %5.1f %% of %d cells within %.0f um" \
+            $unit [um $centre] $share $count $spare_reach]
+        if {$unit ne "all cells" && [um $centre] > $spare_reach} {
+            miss [format "unit %s has no spare cluster within %.0f um of its centroid (%.1f um)" $unit $spare_reach [um $centre]]
+        }
+    }
+    lappend checked "spares: $cluster_count of [llength $sites] clusters whole, $spare_total spare cells"
 }
 
 # -----------------------------------------------------------------------------

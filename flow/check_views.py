@@ -4,10 +4,12 @@
 # Pins, arcs and corner order of the hand-off views
 # -----------------------------------------------------------------------------
 """Usage: check_views.py LEF NETLIST MODE:SLOW_LIB:FAST_LIB... [--constant PORT..]
+                      [--pins-def DEF]
 
 Fails when a Liberty view and the abstract disagree on a pin, when a port
-that the netlist reads or drives has no arc to the clock, or when a fast
-view's delay is not below the slow view's.
+that the netlist reads or drives has no arc to the clock, when a fast
+view's delay is not below the slow view's, or when the abstract's signal
+pins differ in name, direction, layer or shape from a released layout's.
 """
 
 import argparse
@@ -29,6 +31,53 @@ def lef_pins(path):
     if not pins:
         raise SystemExit(f"check_views: FAIL no signal pin in {path}")
     return pins
+
+
+def lef_pin_shapes(path):
+    # Signal pin shapes as (layer, x1, y1, x2, y2) in nm
+    text = open(path).read()
+    shapes = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.M | re.S):
+        use = re.search(r"USE (\w+)", body)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        direction = re.search(r"DIRECTION (\w+)", body).group(1).lower()
+        rects = set()
+        layer = None
+        for line in body.split("\n"):
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                rects.add((layer, *(round(float(v) * 1000) for v in words[1:5])))
+        shapes[name] = (direction, rects)
+    return shapes
+
+
+def def_pin_shapes(path):
+    # Signal pin shapes of a DEF in database units of 1 nm, placed at N
+    text = open(path).read()
+    if not re.search(r"UNITS DISTANCE MICRONS 1000 ;", text):
+        raise SystemExit(f"check_views: FAIL {path} is not in units of 1 nm")
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        raise SystemExit(f"check_views: FAIL no PINS section in {path}")
+    shapes = {}
+    for pin in section.group(1).split("\n    - ")[1:]:
+        name = pin.split()[0]
+        if re.search(r"USE (POWER|GROUND)", pin):
+            continue
+        direction = re.search(r"DIRECTION (\w+)", pin).group(1).lower()
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", pin)
+        if not placed or placed.group(3) != "N":
+            raise SystemExit(f"check_views: FAIL pin {name} of {path} is not placed at N")
+        x, y = int(placed.group(1)), int(placed.group(2))
+        rects = set()
+        for layer, x1, y1, x2, y2 in re.findall(
+                r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", pin):
+            rects.add((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+        shapes[name] = (direction, rects)
+    return shapes
 
 
 def netlist_port_users(path, ports):
@@ -70,11 +119,26 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("views", nargs="+", help="MODE:SLOW_LIB:FAST_LIB")
     parser.add_argument("--constant", nargs="*", default=[], help="ports held by case analysis")
+    parser.add_argument("--pins-def", help="released layout whose pins the abstract must keep")
     args = parser.parse_args()
 
     lef = lef_pins(args.lef)
     used = netlist_port_users(args.netlist, set(lef))
     errors = []
+
+    # Signal pins against the released layout
+    if args.pins_def:
+        ours = lef_pin_shapes(args.lef)
+        released = def_pin_shapes(args.pins_def)
+        moved = 0
+        for name in sorted(set(ours) | set(released)):
+            if ours.get(name) != released.get(name):
+                moved += 1
+                if moved <= 5:
+                    errors.append(f"pin {name}: {ours.get(name)} in the LEF, {released.get(name)} in {args.pins_def}")
+        if moved > 5:
+            errors.append(f"{moved - 5} more pins differ from {args.pins_def}")
+        print(f"check_views: {len(ours)} signal pins compared with {args.pins_def}, {moved} differ")
 
     for view in args.views:
         mode, slow_path, fast_path = view.split(":")

@@ -46,6 +46,7 @@ set flop_pins  {}
 set macro_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [get_cells -of_objects $pin]
+    if {[string match ${spare_prefix}_* [get_full_name $inst]]} continue
     if {[get_property [get_lib_cells -of_objects $inst] is_memory] ||
         [string match *.macro [get_full_name $inst]]} {
         lappend macro_pins $pin

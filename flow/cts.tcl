@@ -212,7 +212,7 @@ proc next_flop {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend pending $output }
             }
@@ -223,6 +223,7 @@ proc next_flop {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 
@@ -303,12 +304,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 puts "cts: shift links between leaves $links_before before, $links_after after ($links_later to a later leaf); $kept macro crossings"
 
 # Buffers and inverters that only carried a link are left without loads.
+# Spare cells have open outputs by design and stay.
 set removed 0
 set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} continue
+        if {[string match ${spare_prefix}_* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && ([llength [$output getBTerms]] ||
                                   [llength [$output getITerms]] > 1)} continue

@@ -13,7 +13,7 @@ FUNC_SDC    = constraints/func.sdc
 SDC_FILES   = $(wildcard constraints/*.sdc)
 
 LAYOUT_COMMON     = flow/settings.tcl flow/setup.tcl $(SDC_FILES)
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl signoff/release_1_1_pins.def
 PLACE_SCRIPTS     = flow/place.tcl flow/scan.tcl
 
 export FLOW_DIR
@@ -21,28 +21,33 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
+.PHONY: synth floorplan place cts route final final_report check_final views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 route:     $(FLOW_DIR)/5_route.odb
-final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/$(DESIGN)_final.png
+final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/$(DESIGN)_final.png
 
+# The words are settings that change a stage's result. The thread count is
+# not one of them: results were the same at 3, 4 and 8 threads. Each make
+# writes its own temporary file, so two makes on one build never share one.
 # $(call stamp,NAME,FILES,WORDS)
 define stamp
 	@mkdir -p $(FLOW_DIR)/logs
-	@{ echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $(2); } | sha256sum > $(FLOW_DIR)/$(1).sum.new
-	@if cmp -s $(FLOW_DIR)/$(1).sum.new $(FLOW_DIR)/$(1).sum; then rm $(FLOW_DIR)/$(1).sum.new; \
-	 else mv $(FLOW_DIR)/$(1).sum.new $(FLOW_DIR)/$(1).sum; echo "$(1): inputs changed"; fi
+	@new=$(FLOW_DIR)/$(1).sum.$$$$; \
+	 { echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $(2); } | sha256sum > $$new; \
+	 if cmp -s $$new $(FLOW_DIR)/$(1).sum; then rm $$new; \
+	 else mv $$new $(FLOW_DIR)/$(1).sum; echo "$(1): inputs changed"; fi
 endef
 
-# $(call run,NAME,COMMAND): logs the command and its run time
+# $(call run,NAME,COMMAND): logs the command and its run time. A second
+# make that reaches the same stage waits for the first.
 define run
 	@echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"
 	@start=$$(date +%s); \
-	 if $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
+	 if flock $(FLOW_DIR)/logs/$(1).lock env $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1; then \
 	   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/logs/times.txt; \
 	 else tail -30 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; fi
 endef
@@ -62,40 +67,84 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.sum
 # Floorplan, macros, pins, grid and scan flops
 # -----------------------------------------------------------------------------
 $(FLOW_DIR)/floorplan.sum: $(FLOW_DIR)/1_synth.v FORCE
-	$(call stamp,floorplan,$< $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS),$(THREADS))
+	$(call stamp,floorplan,$< $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPTS))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
 
 # -----------------------------------------------------------------------------
-# Placement
+# Placement: global placement and scan, spare cells, repair
 # -----------------------------------------------------------------------------
-$(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_floorplan.odb FORCE
-	$(call stamp,place,$< $(LAYOUT_COMMON) $(PLACE_SCRIPTS),$(THREADS))
+$(FLOW_DIR)/place_global.sum: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,place_global,$< $(LAYOUT_COMMON) flow/place_global.tcl flow/scan.tcl)
+
+$(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/place_global.sum
+	$(call run,place_global,$(LAYOUT) flow/place_global.tcl)
+
+$(FLOW_DIR)/spares.sum: $(FLOW_DIR)/3_1_global.odb FORCE
+	$(call stamp,spares,$< $(LAYOUT_COMMON) flow/spares.tcl flow/spare_sites.tcl)
+
+$(FLOW_DIR)/3_2_spares.odb: $(FLOW_DIR)/spares.sum
+	$(call run,spares,$(LAYOUT) flow/spares.tcl)
+
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/3_2_spares.odb FORCE
+	$(call stamp,place,$< $(LAYOUT_COMMON) flow/place.tcl)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.sum
 	$(call run,place,$(LAYOUT) flow/place.tcl)
 
 # -----------------------------------------------------------------------------
-# Clock tree, routing and ECO
+# Clock tree and routing
 # -----------------------------------------------------------------------------
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/3_place.odb FORCE
-	$(call stamp,cts,$< $(LAYOUT_COMMON) flow/cts.tcl flow/scan.tcl,$(THREADS) $(CTS_TOOL_ARGS))
+	$(call stamp,cts,$< $(LAYOUT_COMMON) flow/cts.tcl flow/scan.tcl,$(CTS_TOOL_ARGS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.sum
 	$(call run,cts,$(LAYOUT) flow/cts.tcl)
 
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,route,$< $(LAYOUT_COMMON) flow/route.tcl,$(THREADS))
+	$(call stamp,route,$< $(LAYOUT_COMMON) flow/route.tcl)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 	$(call run,route,$(LAYOUT) flow/route.tcl)
 
-$(FLOW_DIR)/final.sum: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,final,$< $(LAYOUT_COMMON) flow/eco.tcl,$(THREADS))
+# -----------------------------------------------------------------------------
+# Hold closure on sign-off parasitics, in two rounds
+# -----------------------------------------------------------------------------
+# Each round reads parasitics extracted from its input DEF as sign-off
+# extracts them, pads the ends under the margin at any corner and routes
+# the new cells. The second round mends what the first one's routing took.
+# $(call extract,NAME,DEF,SPEF)
+extract = $(call run,$(1),env EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3) openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl)
+
+HOLD_COMMON = $(LAYOUT_COMMON) flow/corners.tcl flow/hold.tcl
+
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb flow/extract.tcl
+	$(call extract,extract_route,$(FLOW_DIR)/5_route.def,$@)
+
+$(FLOW_DIR)/hold_1.sum: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef FORCE
+	$(call stamp,hold_1,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(HOLD_COMMON))
+
+$(FLOW_DIR)/6_1_hold.odb: $(FLOW_DIR)/hold_1.sum
+	$(call run,hold_1,env HOLD_ROUND=1 HOLD_IN=$(FLOW_DIR)/5_route HOLD_OUT=$(FLOW_DIR)/6_1_hold $(LAYOUT) flow/hold.tcl)
+
+$(FLOW_DIR)/6_1_hold.spef: $(FLOW_DIR)/6_1_hold.odb flow/extract.tcl
+	$(call extract,extract_hold,$(FLOW_DIR)/6_1_hold.def,$@)
+
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_1_hold.odb $(FLOW_DIR)/6_1_hold.spef FORCE
+	$(call stamp,final,$(FLOW_DIR)/6_1_hold.odb $(FLOW_DIR)/6_1_hold.spef $(HOLD_COMMON))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
-	$(call run,final,$(LAYOUT) flow/eco.tcl)
+	$(call run,final,env HOLD_ROUND=2 HOLD_IN=$(FLOW_DIR)/6_1_hold HOLD_OUT=$(FLOW_DIR)/6_final $(LAYOUT) flow/hold.tcl)
+
+$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl
+	$(call extract,extract_final,$(FLOW_DIR)/6_final.def,$@)
+
+# Setup and hold of both modes at SS, TT and FF, failing under the margin
+final_report: $(FLOW_DIR)/6_final.spef
+	$(call run,final_report,env REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef REPORT_NAME=final \
+	    $(LAYOUT) flow/corners_report.tcl)
+	@cat $(FLOW_DIR)/reports/slack_final.rpt
 
 # -----------------------------------------------------------------------------
 # GDS, picture and clock report of the final design
@@ -155,8 +204,8 @@ VIEWS_DIR   = $(FLOW_DIR)/views
 
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
-$(FLOW_DIR)/views.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds FORCE
-	$(call stamp,views,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds $(LAYOUT_COMMON) flow/views.tcl,$(THREADS))
+$(FLOW_DIR)/views.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds FORCE
+	$(call stamp,views,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.gds $(LAYOUT_COMMON) flow/views.tcl flow/spare_report.tcl flow/spare_sites.tcl)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.sum
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
@@ -167,14 +216,18 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.sum
 	cp $(FLOW_DIR)/6_final.gds  $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/6_final.v    $(VIEWS_DIR)/$(DESIGN).v
 	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	$(call run,spare_report,SPARE_REPORT=$(VIEWS_DIR)/$(DESIGN)_spares.rpt $(LAYOUT) flow/spare_report.tcl)
 
-# Pins against the abstract, arcs on every port in use, fast below slow. The
-# check reads the views as they stand, so that a damaged view is not rebuilt.
+# Pins against the abstract and the released layout, arcs on every port in
+# use, fast below slow. The check reads the views as they stand, so that a
+# damaged view is not rebuilt.
+RELEASED_PINS ?= signoff/release_1_1_pins.def
+
 check_views:
 	@test -s $(VIEWS_DIR)/$(DESIGN).lef || { echo "check_views: FAIL no views in $(VIEWS_DIR)"; exit 1; }
 	python3 flow/check_views.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 	    $(foreach mode,func shift,$(mode):$(VIEWS_DIR)/$(DESIGN)_$(mode)_slow.lib:$(VIEWS_DIR)/$(DESIGN)_$(mode)_fast.lib) \
-	    --constant scan_en | tee $(FLOW_DIR)/reports/check_views.rpt
+	    --constant scan_en --pins-def $(RELEASED_PINS) | tee $(FLOW_DIR)/reports/check_views.rpt
 
 # -----------------------------------------------------------------------------
 # Checks and picture of the placed design
@@ -183,8 +236,12 @@ equiv: $(FLOW_DIR)/3_place.odb
 	$(call run,equiv,$(EQUIVALENCE) $(FLOW_DIR)/equiv $(FLOW_DIR)/3_place.v $(FLOW_DIR)/synth/stages $(THREADS) $(RTL_FILES))
 
 check_floorplan: $(FLOW_DIR)/3_place.odb
-	LAYOUT_DEF=$(FLOW_DIR)/2_floorplan.def $(LAYOUT) flow/check_floorplan.tcl
+	LAYOUT_DEF=$(FLOW_DIR)/2_floorplan.def SPARES=none $(LAYOUT) flow/check_floorplan.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(LAYOUT) flow/check_floorplan.tcl
+
+# The floorplan, scan and spare-cell targets on the routed layout
+check_final: $(FLOW_DIR)/6_final.odb
+	LAYOUT_DEF=$(FLOW_DIR)/6_final.def $(LAYOUT) flow/check_floorplan.tcl
 
 # The floorplan check on one DEF, for planted faults
 check_def:

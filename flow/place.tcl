@@ -1,30 +1,14 @@
 # -----------------------------------------------------------------------------
 # place.tcl
-# Global placement, scan stitch, repair and detailed placement
+# Repair and detailed placement
 # -----------------------------------------------------------------------------
 
-set database $::env(FLOW_DIR)/2_floorplan.odb
+set database $::env(FLOW_DIR)/3_2_spares.odb
 source flow/setup.tcl
-source flow/scan.tcl
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-
-# -----------------------------------------------------------------------------
-# Global placement
-# -----------------------------------------------------------------------------
-global_placement -timing_driven -density $place_density
-
-# -----------------------------------------------------------------------------
-# Scan chains
-# -----------------------------------------------------------------------------
-# Chains follow legal places: a flop that global placement leaves over a macro
-# edge would be linked from the wrong channel.
-detailed_placement
-stitch_scan_chains $scan_chains
-buffer_scan_enable $scan_buffer $scan_fanout
-detailed_placement
 
 # -----------------------------------------------------------------------------
 # Repair and legalize
@@ -98,8 +82,24 @@ write_verilog $flow_dir/3_place.v
 # -----------------------------------------------------------------------------
 # The stage has saved its results for inspection; make removes the database
 # on the error, so the next run starts the stage again.
-if {![check_setup -verbose]} {
+# Spare flops are clocked by a tie, so register clock pins are checked apart
+# from the rest, and only spare flops may be unclocked.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_input_delay -loops -generated_clocks]} {
     error "the constraints leave ports, pins or endpoints untimed"
+}
+set unclocked {}
+set spare_clocks 0
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]]} continue
+    if {[string match ${spare_prefix}_* [get_full_name $pin]]} {
+        incr spare_clocks
+    } else {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+puts "place: $spare_clocks spare flop clock pins tied, [llength $unclocked] other register clock pins unclocked"
+if {[llength $unclocked]} {
+    error "unclocked registers: [lrange $unclocked 0 9]"
 }
 check_placement -verbose
 foreach supply {VDD VSS} {

@@ -51,7 +51,7 @@ proc tree_of {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
                 lappend cells [$inst getName]
                 dict incr sizes [regsub {_ASAP7_75t_.*} $master {}]
                 set depth [expr {max($depth, $level + 1)}]

@@ -89,6 +89,9 @@ set macro_halo       1.0
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
+# Every signal pin is placed as in the release 1.1 layout. The check holds
+# each edge to its layers.
+set released_pins         signoff/release_1_1_pins.def
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
 
@@ -123,6 +126,27 @@ array set strap {
 set scan_chains      16
 set scan_buffer      BUFx4_ASAP7_75t_L
 set scan_fanout      32
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Clusters sit on a grid of 7 by 4 over the core, moved off the macros, so
+# that every placed cell has one within about 30 um. Each holds the mix
+# below (master, flavour, count), derived in section 12 of the plan
+# (doc/plan.rst).
+set spare_prefix   spare
+set spare_grid     {7 4}
+set spare_reach    30.0
+set spare_merge    12.0
+set spare_mix {
+    INVx2    L   3    BUFx2    L   2    HB1xp67  L   2
+    NAND2x1  L   3    NOR2x1   L   3
+    AND2x2   L   1    AND2x2   SL  1    OR2x2    L   2
+    AO21x1   L   1    AO21x1   SL  1    OA21x2   L   2
+    AO22x1   L   2    XOR2x1   L   1    SDFHx1   L   2
+}
+set spare_tie      TIELOx1_ASAP7_75t_L
+set spare_tie_load 25
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -11,6 +11,19 @@ synth = "build/flow/1_synth.v"
 def   = "build/flow/6_final.def"
 gds   = "build/flow/6_final.gds"
 
+# Release 2.0 is a drop-in for release 1.1: a parent keeps its outline,
+# ports and pins. The start holds only those, taken from the 1.1 layout.
+[frozen]
+start  = "signoff/release_1_1_pins.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out again from its own RTL, with spare cells, and replaces release 1.1 in the parent unchanged"
+
+# Hold margin left to the parent, whose flat timing reads hold inside the
+# block 4 to 6 ps worse than the block alone
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
 # Modes
 [[mode]]
 name = "func"
@@ -82,14 +95,14 @@ load_ff   = 5
 what   = "unread_input"
 names  = [
     "req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]",
-    "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+    "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
     "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
     "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
     "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
     "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
     "reg_wdata[31]",
 ]
-reason = "a request is a whole line, so the byte offset req_addr[5:0] is ignored, and the only writable register bit is CONTROL bit 0, so reg_wdata[31:1] is never stored"
+reason = "a request is a whole line, so the byte offset req_addr[5:0] is ignored, and the only writable register bits are CONTROL bits 0 and 1, so reg_wdata[31:2] is never stored"
 
 # Faults planted in a copy, each caught by one of the project's own checks
 [[fault]]
@@ -128,4 +141,11 @@ name    = "data macro turned"
 build   = "sed -i '/fakeram_256x64 + FIXED/{s/) FN ;/) N ;/;:a;n;ba}' build/flow/3_place.def"
 command = "make check_def LAYOUT_DEF=build/flow/3_place.def"
 says    = "is R0, not MY"
+needs   = ["build/flow/3_place.def"]
+
+[[fault]]
+name    = "spare cluster removed"
+build   = "python3 tests/drop_spare_cluster.py build/flow/3_place.def 5"
+command = "make check_def LAYOUT_DEF=build/flow/3_place.def"
+says    = "spare cluster 05"
 needs   = ["build/flow/3_place.def"]

@@ -35,7 +35,7 @@ endef
 scan-shift: $(CELL_MODELS)
 	$(call need_netlist,scan-shift)
 	$(call file_list,$(CHECKS_DIR)/scan_shift/files.f,$(MACRO_MODELS) $(CELL_MODELS) $(NETLIST) tests/scan_shift_tb.sv)
-	@flops=$$(grep -cE '^\s*SDFH\w+_ASAP7_75t_\w+ ' $(NETLIST) || true); \
+	@flops=$$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+ ' $(NETLIST) | grep -cvE '^\s*\S+\s+\\?spare_' || true); \
 	 $(RUN_BENCH) scan-shift $(CHECKS_DIR)/scan_shift/sim.log $(CHECK_SECONDS) \
 	    $(SIMULATE_BENCH) $(CHECKS_DIR)/scan_shift/files.f scan_shift_tb $(TEST_SEED) $(TEST_THREADS) +flops=$$flops +spread=$(SCAN_SPREAD)
 

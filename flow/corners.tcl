@@ -1,21 +1,20 @@
 # -----------------------------------------------------------------------------
-# setup.tcl
-# Kit, corners and database for an ECO step
+# corners.tcl
+# Kit, corners and database for sign-off timing
 # -----------------------------------------------------------------------------
-# The step sets database before sourcing this file.
+# The stage sets database before sourcing this file.
 
 source flow/settings.tcl
 
 set flow_dir $::env(FLOW_DIR)
-set eco_dir  $::env(ECO_DIR)
 set sdc_file constraints/func.sdc
-set reports  $eco_dir/reports
+set reports  $flow_dir/reports
 file mkdir $reports
 
 # -----------------------------------------------------------------------------
 # Liberty at every sign-off corner
 # -----------------------------------------------------------------------------
-# The release flow times slow and fast only. Hold is padded here at the
+# Placement and routing time slow and fast only. Hold is closed here at the
 # typical corner too, which sign-off also reads.
 set corner_tag(typical) TT
 set corner_libs(typical) {}
@@ -27,9 +26,9 @@ foreach flavour $flavours {
     }
 }
 
-set eco_corners {slow typical fast}
-define_corners {*}$eco_corners
-foreach corner $eco_corners {
+set signoff_corners {slow typical fast}
+define_corners {*}$signoff_corners
+foreach corner $signoff_corners {
     foreach lib [concat $corner_libs($corner) $macro_libs] {
         read_liberty -corner $corner $lib
     }
@@ -54,7 +53,7 @@ set_dont_use $dont_use_cells
 # arrival is taken when the SDC is read, so it is read again on the wires.
 # Shift paths are timed with capture paths unless a mode's SDC is given.
 proc read_signoff_parasitics {spef {sdc ""}} {
-    foreach corner $::eco_corners {
+    foreach corner $::signoff_corners {
         read_spef -corner $corner $spef
     }
     if {$sdc eq ""} {
@@ -69,7 +68,7 @@ proc read_signoff_parasitics {spef {sdc ""}} {
 # Worst setup and hold slack in ps at each corner, as a dict
 proc slack_by_corner {} {
     set figures {}
-    foreach corner $::eco_corners {
+    foreach corner $::signoff_corners {
         set scene [sta::find_scene $corner]
         set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
         set hold  [expr {[sta::worst_slack_scene $scene min] * 1e12}]

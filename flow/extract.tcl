@@ -4,8 +4,8 @@
 # -----------------------------------------------------------------------------
 # Sign-off extracts with OpenROAD from the DEF, with the platform's via
 # resistances in the technology. The layout tool's own extractor gave up to
-# 3 ps more hold slack at FF on the same layout, so every hold figure of the
-# ECO is read on parasitics made this way.
+# 3 ps more hold slack at FF on the same layout, so hold is closed and
+# reported on parasitics made this way.
 
 source flow/settings.tcl
 
