@@ -1035,32 +1035,45 @@ the nets of the fix, and reroutes the touched nets.
 12.2 Mix and count
 ------------------
 
-Each cluster holds the cells below, in LVT, the flavour of most of the
-logic. The drives are those that repair uses most, so that a spare can take
-the place of a logic cell on a short net without a buffer.
+Each cluster holds the cells below. Most are LVT, the flavour of most of the
+logic, in the drives that repair uses most, so that a spare can take the
+place of a logic cell on a short net without a buffer. One ``AND2x2`` and one
+``AO21x1`` of each cluster are SLVT, for a qualifier on a critical path such
+as the tag compare, which is planned in SLVT (section 8.3).
 
-===========  =====  =============================================================
-Cell         Count  Reason
-===========  =====  =============================================================
-``INVx2``    3      inverted control output or enable, polarity of a new term
-``BUFx2``    2      rebuffering a net that a fix loads, delay on a new short path
-``NAND2x1``  3      any two-input function with the inverters, the cheapest gate
-``NOR2x1``   3      as ``NAND2x1``, for terms active low
-``AND2x2``   2      qualifying an existing enable with a new term in one stage
-``OR2x2``    2      adding a condition to a valid, clear or select in one stage
-``AO21x1``   2      extra term in a hit, match or ready condition (``a & b | c``)
-``OA21x2``   2      extra qualifier on an OR-ed condition (``(a | b) & c``)
-``AO22x1``   2      two-way selection, such as a read-back multiplexer
-``XOR2x1``   1      compare or parity bit, polarity under control
-``SDFHx1``   2      a new state bit, such as a register bit, or a retimed signal
-===========  =====  =============================================================
+============  =======  =====  ========================================================
+Cell          Flavour  Count  Reason
+============  =======  =====  ========================================================
+``INVx2``     LVT      3      inverted control output or enable, polarity of a new term
+``BUFx2``     LVT      2      rebuffering a net that a fix loads or lengthens
+``HB1xp67``   LVT      2      hold delay on a new short path, such as a port input
+                              into a new flop
+``NAND2x1``   LVT      3      any two-input function with the inverters
+``NOR2x1``    LVT      3      as ``NAND2x1``, for terms active low, and a flop's load
+``AND2x2``    LVT      1      qualifying an enable with a new term, a synchronous clear
+``AND2x2``    SLVT     1      as above, on a critical path
+``OR2x2``     LVT      2      adding a condition to a valid, clear or select
+``AO21x1``    LVT      1      extra term in a hit, match or ready condition
+                              (``a & b | c``), a read multiplexer input
+``AO21x1``    SLVT     1      as above, on a critical path
+``OA21x2``    LVT      2      extra qualifier on an OR-ed condition (``(a | b) & c``)
+``AO22x1``    LVT      2      two-way selection, such as a load multiplexer
+``XOR2x1``    LVT      1      compare or parity bit, polarity under control
+``SDFHx1``    LVT      2      a new state bit, such as a register bit, or a retimed signal
+============  =======  =====  ========================================================
 
-That is 24 spare cells a cluster. A new CONTROL bit with its read-back, for
-example, needs one flop, an ``AO22x1`` for its load and an ``AO21x1`` or
-``AO22x1`` into the read multiplexer, so one cluster can serve two such
-bits. The 27 clusters hold 648 spare cells and 81 tie cells, 1.3% of the
-cells of the block. The spares count in every figure (cells, area,
-leakage, power and utilization).
+That is 26 spare cells and 3 tie cells a cluster. The 27 clusters hold 702
+spare cells and 81 tie cells, 1.4% of the 57,366 cells of the block (layout
+F9). The spares count in every figure (cells, area, leakage, power and
+utilization).
+
+A new read-write CONTROL bit that reset clears takes one ``SDFHx1``, one
+``NOR2x1`` and one ``AO21x1`` for the load (the flop has only ``QN``), one
+``AND2x2`` for the clear, and one ``INVx2`` with one ``AO21x1`` into the read
+multiplexer, plus one gate in the unit that the bit controls. One cluster
+serves two such bits. A fix finds the CONTROL write strobe and read select
+as the nets that drive the CONTROL register's load and the read-data
+register's input, checked by their drivers, as the release 1.1 change did.
 
 12.3 Clusters
 -------------
@@ -1068,47 +1081,90 @@ leakage, power and utilization).
 Cluster sites lie on a grid of 7 columns and 4 rows over the core, at a
 pitch of 40.0 x 38.9 um, so that every point of a grid cell lies within
 27.9 um of its centre. A grid point over a macro or its halo moves to the
-nearest free spot, which is a column-pair channel, the request band, the
-tag and region columns or the north band. A site that lands within 12 um of
-an earlier one is dropped. This leaves 27 sites.
+nearest free spot, and a site that lands within 12 um of an earlier one is
+dropped. The 27 sites are listed below in die coordinates. Sites 01 to 03
+lie in the south band under the data array, 08, 09, 14 and 15 in column-pair
+channels, 00, 07 and 13 in the request band, 04, 05, 10, 11, 17 and 18 by
+the east data pair and its channel, 06, 12 and 19 in the east band and 20
+to 26 in the north band.
+
+====  =============  ====  =============  ====  =============
+Site  x, y (um)      Site  x, y (um)      Site  x, y (um)
+====  =============  ====  =============  ====  =============
+00    22.2, 21.6     09    121.7, 60.6    18    220.2, 99.5
+01    62.2, 11.9     10    172.6, 60.6    19    262.4, 99.5
+02    102.2, 11.9    11    220.2, 60.6    20    11.4, 138.5
+03    142.3, 11.9    12    262.4, 60.6    21    69.8, 138.5
+04    172.6, 21.6    13    22.2, 99.5     22    102.2, 138.5
+05    220.2, 21.6    14    62.2, 102.8    23    142.3, 138.5
+06    262.4, 21.6    15    102.2, 102.8   24    182.3, 138.5
+07    22.2, 60.6     16    142.3, 102.8   25    222.3, 138.5
+08    74.1, 60.6     17    182.3, 102.8   26    262.4, 138.5
+====  =============  ====  =============  ====  =============
 
 The floorplan check measures, for each unit, the distance from the centroid
 of its cells to the nearest site and the share of its cells within 30 um of
-one. The table below gives the figures on the placed release 2.0 layout
-(F9). The data array's cells are its column stations in the pair channels,
-and the crossbar sits in the east band.
+one. Only registers carry their unit's name in the flat netlist, so each
+unit is judged on its registers, and the last row counts every logic cell
+of the block. The table below gives the figures of the routed layout F9.
 
-=====================  ==============  ===========================
-Unit                   Centroid to     Cells within 30 um
-                       nearest site    of a site
-=====================  ==============  ===========================
-``register_port``      3.1 um          100% of 413
-``request_control``    15.2 um         99.9% of 1,262
-``tag_array``          4.0 um          100% of 921
-``miss_tracker``       15.8 um         100% of 4,209
-``l2_port``            8.8 um          100% of 2,514
-``notice_unit``        15.9 um         100% of 893
-``region_table``       14.5 um         100% of 551
-``acquire_walk``       21.0 um         100% of 570
-``data_array``         1.0 um          100% of 1,720
-``read_crossbar``      19.5 um         100% of 1,638
-=====================  ==============  ===========================
+=====================  ==============  ==========================
+Unit                   Centroid to     Within 30 um of a site
+                       nearest site
+=====================  ==============  ==========================
+``register_port``      15.9 um         100% of 413 registers
+``request_control``    17.7 um         100% of 1,262
+``tag_array``          17.0 um         100% of 921
+``miss_tracker``       18.6 um         100% of 4,209
+``l2_port``            4.7 um          100% of 2,514
+``notice_unit``        11.9 um         100% of 893
+``region_table``       12.8 um         100% of 551
+``acquire_walk``       7.4 um          100% of 570
+``data_array``         4.8 um          99.1% of 1,720
+``read_crossbar``      19.3 um         100% of 1,638
+every logic cell       7.0 um          99.9% of 56,664 cells
+=====================  ==============  ==========================
 
 12.4 Ties, scan and the clock
 -----------------------------
 
 Every input of a spare gate is tied low through a ``TIELOx1`` of its own
-cluster, at most 24 inputs a tie, and every output is open. The gates and
-their ties are dont_touch, so repair neither sizes nor removes them. Each
-cluster's flops have a tie of their own on clock, data, scan enable and
-scan input. The flops are not dont_touch, since the tree builder stops on a
-dont_touch flop, and they are in no scan chain. A fix that uses a spare flop
-connects its clock pin to the nearest leaf of the clock tree, which adds
-one sink to that leaf, and leaves it out of scan unless the fix also splices
-it into the chain that passes it.
+cluster, at most 25 inputs a tie, and every output is open. The gates, the
+ties and the tie nets are dont_touch, so repair neither sizes, removes nor
+splits them. Each cluster's flops have a tie of their own on clock, data,
+scan enable and scan input. The flops are not dont_touch, since the tree
+builder stops on a dont_touch flop, and they are in no scan chain.
 
 The spares are created after global placement and the scan stitch, placed
 at their site by legalization with every other cell held, and then held
 FIRM so that later legalization does not spread them. The hand-off views
 include a spare-cell report that gives each spare's name, master, location
-and nearest unit.
+and nearest unit, and for each spare flop the nearest leaf of the ungated
+clock tree with the distance to its nearest sink and its late arrival at
+SS.
+
+12.5 Rules for a fix
+--------------------
+
+A fix follows the rules below, which the cases of the spare-cell review
+(design review, section 3) showed.
+
+* A spare flop's clock pin joins the nearest leaf of the ungated tree in the
+  spare-cell report, never a leaf behind a clock gate, which would load the
+  bit only while the gate is enabled. One more sink on a leaf of up to 24
+  sinks adds one pin and a short wire to a ``BUFx12`` net, and the fix's
+  timing run must show the leaf's arrival and every path on it again.
+* A polarity fix of a port valid or ready goes into the register's input
+  behind the reset term (an ``INVx2`` and an ``AND2x2``), never after the
+  register, which would drive the port high in the first cycle after
+  reset. The first-cycle-after-reset run and the four-state reset check
+  are run again.
+* Every path that a fix touches meets the block's hold margin of 6 ps at
+  SS, TT and FF on sign-off parasitics, padded with the ``HB1xp67`` spares
+  where needed, and setup at SS.
+* Every chain holds 913 flops in release 2.0, so a spare flop spliced into
+  the chain that passes it leaves the lengths one flop apart, as the scan
+  check allows.
+* The signal pins are those of release 1.1, which the parent holds. A fix
+  cannot move a pin, so a new bit from an unread ``reg_wdata`` input starts
+  at that input's pin.

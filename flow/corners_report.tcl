@@ -21,6 +21,10 @@ foreach mode {func shift} {
         puts $out [format "%-6s %-8s %10.1f %10.1f" $mode $corner $setup $hold]
         if {$setup < 0 || $hold < $hold_margin} { lappend misses "$mode $corner" }
     }
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts $out [format "%-6s slew and capacitance violations %d" $mode $electrical]
+    if {$electrical} { lappend misses "$mode slew or capacitance" }
+    report_check_types -max_slew -max_capacitance -violators > $reports/electrical_${name}_$mode.rpt
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
         > $reports/hold_${name}_$mode.rpt
     report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 \
@@ -36,6 +40,6 @@ close $out
 puts [exec cat $reports/slack_$name.rpt]
 
 if {[llength $misses]} {
-    error "corners_report: setup under 0 or hold under $hold_margin ps in [join $misses {, }]"
+    error "corners_report: setup under 0, hold under $hold_margin ps or slew over its limit in [join $misses {, }]"
 }
-puts "corners_report: PASS setup met and hold $hold_margin ps or more in both modes at every corner"
+puts "corners_report: PASS setup, slew and capacitance met and hold $hold_margin ps or more in both modes at every corner"

@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final final_report check_final views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
+.PHONY: synth floorplan place cts route final final_report check_final picture_spares spare_figures views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -218,6 +218,11 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.sum
 	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/$(DESIGN).spef
 	$(call run,spare_report,SPARE_REPORT=$(VIEWS_DIR)/$(DESIGN)_spares.rpt $(LAYOUT) flow/spare_report.tcl)
 
+# Spare cells by master with their area and leakage at TT
+spare_figures:
+	python3 flow/spare_figures.py $(VIEWS_DIR)/$(DESIGN)_spares.rpt $(PLATFORM)/lib/NLDM $(CELL_LEFS) \
+	    | tee $(FLOW_DIR)/reports/spare_figures.rpt
+
 # Pins against the abstract and the released layout, arcs on every port in
 # use, fast below slow. The check reads the views as they stand, so that a
 # damaged view is not rebuilt.
@@ -228,6 +233,8 @@ check_views:
 	python3 flow/check_views.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
 	    $(foreach mode,func shift,$(mode):$(VIEWS_DIR)/$(DESIGN)_$(mode)_slow.lib:$(VIEWS_DIR)/$(DESIGN)_$(mode)_fast.lib) \
 	    --constant scan_en --pins-def $(RELEASED_PINS) | tee $(FLOW_DIR)/reports/check_views.rpt
+
+SPARE_CLOSE_UP ?= 208 12 232 32
 
 # -----------------------------------------------------------------------------
 # Checks and picture of the placed design
@@ -246,6 +253,15 @@ check_final: $(FLOW_DIR)/6_final.odb
 # The floorplan check on one DEF, for planted faults
 check_def:
 	LAYOUT_DEF=$(LAYOUT_DEF) $(LAYOUT) flow/check_floorplan.tcl
+
+# The routed block with its spare cells highlighted, and one cluster close up
+picture_spares: $(FLOW_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/6_final.def IMAGE=$(FLOW_DIR)/$(DESIGN)_spares.png \
+	    PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_HIGHLIGHT="spare_*" \
+	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/spares_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/6_final.def IMAGE=$(FLOW_DIR)/$(DESIGN)_spare_cluster.png \
+	    PICTURE_LAYERS="M1 M2" PICTURE_HIGHLIGHT="spare_*" PICTURE_AREA="$(SPARE_CLOSE_UP)" \
+	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/spare_cluster_picture.log 2>&1
 
 picture: $(FLOW_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/3_place.def IMAGE=$(FLOW_DIR)/$(DESIGN).png \

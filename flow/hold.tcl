@@ -32,13 +32,15 @@ dict for {corner figures} $before {
     set worst_setup [expr {min($worst_setup, [lindex $figures 0])}]
     set worst_hold  [expr {min($worst_hold, [lindex $figures 1])}]
 }
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts $out "before slew and capacitance violations $electrical"
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Delay cells go into the gaps left by the fill. Routed cells keep their
 # sites, and only the nets of new or resized cells are routed again.
-if {$worst_hold < $hold_margin || $worst_setup < 0} {
+if {$worst_hold < $hold_margin || $worst_setup < 0 || $electrical} {
     set start [dict create]
     foreach inst [$block getInsts] {
         dict set start [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -47,10 +49,16 @@ if {$worst_hold < $hold_margin || $worst_setup < 0} {
     remove_fillers
     global_route -start_incremental
 
+    # Delay cells placed at global route can drive longer wires once routed,
+    # above the slew limit at SS, so slew is mended first, with the delay
+    # cells free to be sized up.
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    if {$electrical} {
+        repair_design
+    }
     if {$worst_setup < 0} {
         repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
     }
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only \
         -skip_cell_moves -skip_placing_again
     set_dont_use $dont_use_cells
@@ -101,7 +109,7 @@ if {$worst_hold < $hold_margin || $worst_setup < 0} {
 
     filler_placement $fill_cells
 } else {
-    puts $out "repair: none, hold met by $hold_margin ps and setup met at every corner"
+    puts $out "repair: none, hold met by $hold_margin ps, setup and slew met at every corner"
 }
 close $out
 puts [exec cat $reports/hold_round_$round.rpt]

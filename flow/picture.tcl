@@ -31,7 +31,15 @@ proc draw_picture {} {
         }
         gui::set_display_controls "Instances/Physical/*" visible false
     }
-    save_image -resolution 0.25 $::env(IMAGE)
+    # Cells whose names match are highlighted, such as the spare cells.
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    }
+    if {[info exists ::env(PICTURE_AREA)]} {
+        save_image -area $::env(PICTURE_AREA) -resolution 0.02 $::env(IMAGE)
+    } else {
+        save_image -resolution 0.25 $::env(IMAGE)
+    }
 }
 
 gui::show draw_picture false
