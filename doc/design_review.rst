@@ -216,44 +216,44 @@ the plan alone, by working three post-silicon fixes through it: an inverted
 ``l2_req_valid``, a hit that must also require a request op other than the
 reserved one, and a new CONTROL bit 2 with its read-back. Only faults that
 one of these cases showed are findings. The table below keeps each with its
-fix and the run that covers it. W7 is the whole sign-off run of release 2.0
-and R3 its release run.
+fix and the run that covers it. W8 is the whole sign-off run of release 2.0
+(layout F10) and R3 its release run.
 
 ====  ========================================  ========  ============================================  ========================================
 Id    Failing case                              Severity  Fix or reason for none                        Covering test or run
 ====  ========================================  ========  ============================================  ========================================
 P1    A new CONTROL bit's flop joined to the    major     Section 12.5: a spare flop joins the nearest  spare-cell report of the hand-off views
-      nearest clock leaf, behind an event               leaf of the ungated tree. The spare-cell      (``make views``) in W7 and R3
-      counter's clock gate, loads only while            report lists that leaf for every spare flop,
-      the counters count.                               with the distance to its nearest sink and
-                                                        its late arrival at SS.
+      nearest clock leaf, behind an event                 leaf of the ungated tree. The spare-cell      (``make views``) in W8 and R3
+      counter's clock gate, loads only while              report lists that leaf for every spare flop,
+      the counters count.                                 with the distance to its nearest sink and
+                                                          its late arrival at SS.
 P2    The new bit's data comes from a port      major     Two ``HB1xp67`` delay cells in every          floorplan check of the mix
-      input into a flop, the class that needed          cluster (section 12.2), and section 12.5      (``make check_final``) and sign-off
-      most hold cells, and the mix had no               holds every touched path to the block's       ``goals`` (hold at least 6 ps) in W7
-      delay cell and the plan no hold rule.             6 ps margin at three corners.                 and R3
+      input into a flop, the class that needed            cluster (section 12.2), and section 12.5      (``make check_final``) and sign-off
+      most hold cells, and the mix had no                 holds every touched path to the block's       ``goals`` (hold at least 6 ps) in W8
+      delay cell and the plan no hold rule.               6 ps margin at three corners.                 and R3
 P3    A hit qualifier on the late compare adds  major     One ``AND2x2`` and one ``AO21x1`` of every    floorplan check of the mix
-      an LVT gate to a path planned in SLVT,            cluster are SLVT (section 12.2). The routed   (``make check_final``), SLVT share in
-      and the plan gave no slack for it.                slack of the hit stage and of each unit is    the flow; slack figures of W7
-                                                        in section 12.6.
+      an LVT gate to a path planned in SLVT,              cluster are SLVT (section 12.2). The routed   (``make check_final``), SLVT share in
+      and the plan gave no slack for it.                  slack of the hit stage and of each unit is    the flow; slack figures of W8
+                                                          in section 12.6.
 P4    One inverter after the ``l2_req_valid``   minor     Section 12.5: a polarity fix goes behind the  rule in the plan; the runs it names
-      register drives the pin high in the               reset term and reruns the first cycle after   (``+test=reset``, four-state reset
-      first cycle after reset, with the link            reset and the four-state reset check.         check) pass on F9 in W7
-      down.
+      register drives the pin high in the                 reset term and reruns the first cycle after   (``+test=reset``, four-state reset
+      first cycle after reset, with the link              reset and the four-state reset check.         check) pass on F10 in W8
+      down.  
 P5    The cost of a CONTROL bit left out the    minor     Section 12.2 restates the cost. The strobe    none beyond the plan; no fix was made
-      clear and the ``QN``-only flop, and the           and select are not kept as named nets,        on a built layout
-      write strobe and read select may not              because a fix finds them by the registers
-      survive synthesis as nets.                        they drive, as release 1.1 did.
+      clear and the ``QN``-only flop, and the             and select are not kept as named nets,        on a built layout
+      write strobe and read select may not                because a fix finds them by the registers
+      survive synthesis as nets.                          they drive, as release 1.1 did.
 P6    The sites were not listed, and the reach  minor     Section 12.3 lists the 27 sites, judges       floorplan check (``make check_final``)
-      table counted registers as if they were           each unit on its registers and adds a row     in W7
-      all of a unit's cells.                            for every logic cell of the block.
+      table counted registers as if they were             each unit on its registers and adds a row     in W8
+      all of a unit's cells.                              for every logic cell of the block.
 P7    Every slack in the plan came from the     minor     Section 12.6 gives the routed worst setup     ``make port_report`` and the final
-      layout before the spares, none covered            and hold of F9 by port group and the place    timing report in W7
-      the control paths, and the worst path             of the worst path.
-      was not located.
+      layout before the spares, none covered              and hold of F10 by port group and the         timing report in W8
+      the control paths, and the worst path               place of the worst path.
+      was not located.  
 P8    ``reg_wdata[31:2]`` pins may stand        minor     None: the pins are those of release 1.1,      sign-off ``frozen`` (pins, pin order)
-      anywhere on the south edge, so a new              which the parent holds, so no pin can move.   and the views check against release
-      bit could need a long run.                        Section 12.5 states the limit.                1.1's pins in W7 and R3
+      anywhere on the south edge, so a new                which the parent holds, so no pin can move.   and the views check against release
+      bit could need a long run.                          Section 12.5 states the limit.                1.1's pins in W8 and R3
 P9    A spare flop spliced into a chain makes   minor     Every chain holds 913 flops in release 2.0,   ``make scan-shift`` and the floorplan
-      it one flop longer than the rest.                 so one splice leaves the lengths one flop     check in W7
-                                                        apart, which the scan check allows.
+      it one flop longer than the rest.                   so one splice leaves the lengths one flop     check in W8
+                                                          apart, which the scan check allows.
 ====  ========================================  ========  ============================================  ========================================

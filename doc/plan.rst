@@ -1063,8 +1063,8 @@ Cell          Flavour  Count  Reason
 ============  =======  =====  ========================================================
 
 That is 26 spare cells and 3 tie cells a cluster. The 27 clusters hold 702
-spare cells and 81 tie cells, 1.4% of the 57,366 cells of the block (layout
-F9). The spares count in every figure (cells, area, leakage, power and
+spare cells and 81 tie cells, 1.4% of the 57,375 cells of the block (layout
+F10). The spares count in every figure (cells, area, leakage, power and
 utilization).
 
 A new read-write CONTROL bit that reset clears takes one ``SDFHx1``, one
@@ -1106,7 +1106,7 @@ The floorplan check measures, for each unit, the distance from the centroid
 of its cells to the nearest site and the share of its cells within 30 um of
 one. Only registers carry their unit's name in the flat netlist, so each
 unit is judged on its registers, and the last row counts every logic cell
-of the block. The table below gives the figures of the routed layout F9.
+of the block. The table below gives the figures of the routed layout F10.
 
 =====================  ==============  ==========================
 Unit                   Centroid to     Within 30 um of a site
@@ -1122,7 +1122,7 @@ Unit                   Centroid to     Within 30 um of a site
 ``acquire_walk``       7.4 um          100% of 570
 ``data_array``         4.8 um          99.1% of 1,720
 ``read_crossbar``      19.3 um         100% of 1,638
-every logic cell       7.0 um          99.9% of 56,664 cells
+every logic cell       7.0 um          99.9% of 56,673 cells
 =====================  ==============  ==========================
 
 12.4 Ties, scan and the clock
@@ -1168,3 +1168,48 @@ A fix follows the rules below, which the cases of the spare-cell review
 * The signal pins are those of release 1.1, which the parent holds. A fix
   cannot move a pin, so a new bit from an unread ``reg_wdata`` input starts
   at that input's pin.
+
+12.6 Timing around the spares
+-----------------------------
+
+A fix adds delay to the paths that it touches, so the room on each path
+decides which fixes can close. The routed worst setup at SS and hold at FF
+of each port group of layout F10 are listed below, from the port report on
+sign-off parasitics in the ``func`` mode.
+
+======  =========  =====  ========  ========  =======
+Edge    Direction  Ports  External  Setup SS  Hold FF
+                          (ps)      (ps)      (ps)
+======  =========  =====  ========  ========  =======
+west    in         699    365       +66.9     +6.1
+west    out        1      365       +170.7    +88.9
+east    out        523    410       +175.4    +37.7
+north   in         557    500       +48.9     +6.2
+north   out        627    500       +101.8    +25.1
+south   in         51     455       +108.4    +6.1
+south   out        70     455       +148.5    +40.3
+======  =========  =====  ========  ========  =======
+
+The block's worst setup path is ``l2_link_ack`` into the link state of
+``l2_port`` (+48.8 ps). Inside the block the worst setup by unit pair is
+listed below (final report, 2,000 worst ends at SS).
+
+=============================  =============================  ========
+Start                          End                            Setup SS
+=============================  =============================  ========
+``notice_unit``                ``notice_unit``                +53.1 ps
+``register_port``              ``register_port``              +54.4 ps
+``l2_fill_valid`` port         ``miss_tracker``               +60.4 ps
+``request_control``            ``l2_port``                    +73.8 ps
+``miss_tracker``               ``request_control``            +80.3 ps
+``notice_unit``                ``region_table``               +95.6 ps
+``request_control``            ``tag_array``                  +126.8 ps
+``request_control``            ``data_array``                 +148.2 ps
+=============================  =============================  ========
+
+The hit stage (tag macros to the hit and way register) and the bus stages
+are not among the 2,000 worst ends, and the bus report gives +172.1 ps for
+the bank address and enables and +161.4 ps for the tag read into the walk.
+Every path of the block holds at least +6.1 ps of hold at FF. A fix on the
+register port or the notice unit has about 50 ps of setup room, one gate and
+a short detour, and a fix on the tag compare about 125 ps.

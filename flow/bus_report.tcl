@@ -20,6 +20,12 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
+# The port budgets' mean arrival is taken when the SDC is read, so it is read
+# again on the wires. Read before them, the port stages' hold read up to
+# 6 ps low at FF.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 set output [expr {[info exists ::env(BUS_REPORT)] ? $::env(BUS_REPORT) : "$flow_dir/reports/bus_report.rpt"}]
 file mkdir [file dirname $output]
 

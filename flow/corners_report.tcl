@@ -31,6 +31,42 @@ foreach mode {func shift} {
         > $reports/setup_${name}_$mode.rpt
 }
 
+# -----------------------------------------------------------------------------
+# Worst ends by the units that start and end them
+# -----------------------------------------------------------------------------
+# The first level of the flattened name, the port, or top for registers of
+# the top module, in the func mode
+read_signoff_parasitics $::env(REPORT_SPEF) constraints/func.sdc
+proc unit_name {pin} {
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} { return "port [regsub {\[.*} $name {}]" }
+    if {[regexp {^(u_[a-z0-9_]+)[./]} $name -> unit]} { return $unit }
+    return top
+}
+set units_report [open $reports/units_$name.rpt w]
+foreach check {max min} {
+    set by_units [dict create]
+    foreach path [find_timing_paths -path_delay $check -group_path_count 2000 -endpoint_path_count 1] {
+        set key [list [unit_name [get_property $path startpoint]] [unit_name [get_property $path endpoint]]]
+        set slack [get_property $path slack]
+        if {[dict exists $by_units $key]} {
+            lassign [dict get $by_units $key] count worst
+            dict set by_units $key [list [incr count] [expr {min($worst, $slack)}]]
+        } else {
+            dict set by_units $key [list 1 $slack]
+        }
+    }
+    puts $units_report [format "%s of the 2000 worst ends" [expr {$check eq "max" ? "Setup" : "Hold"}]]
+    puts $units_report [format "%-28s %-28s %6s %9s" start end ends "worst ps"]
+    set rows {}
+    dict for {key figures} $by_units { lappend rows [concat $key $figures] }
+    foreach row [lsort -real -index 3 $rows] {
+        puts $units_report [format "%-28s %-28s %6d %9.1f" {*}$row]
+    }
+    puts $units_report ""
+}
+close $units_report
+
 set cells 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE"} { incr cells }
