@@ -16,19 +16,43 @@ east, the L2 port and incoming notices are on the north, and the notice
 forward, register port, clock, reset and scan are on the south. The block
 is meant to be placed unrotated (R0), so that each group of ports faces its
 neighbour. Ports, registers and behaviour are specified in the interface
-specification, and the floorplan and clocking in the plan. These notes
-describe release 1.1, whose layout is the release 1.0 layout with the
-filter-off ECO (filter-off ECO plan). The outline, pins, grid and clock
-entry are those of release 1.0.
+specification, and the floorplan, clocking and spare cells in the plan.
+These notes describe release 2.0, which is laid out again from its own RTL
+with spare cells and replaces release 1.1 in the parent without a change to
+the parent's floorplan.
+
+1.1 Replacing release 1.1
+-------------------------
+
+Release 2.0 keeps the die, the core, the signal pins (name, layer, shape
+and place) and their order, and the supply straps of release 1.1. The views
+check compares every signal pin of the 2.0 abstract with the 1.1 layout,
+and the sign-off command's frozen check holds ports, pins, pin order and
+outline to it. A parent keeps its floorplan, its placement of the block,
+its pin access and its power connection. It must read the items below
+again, because the cells, the tree and the wiring inside the block are new.
+
+==============================  ==============================================
+Item                            Why it must be read again
+==============================  ==============================================
+timing views (each mode,        clock-to-output, setup and hold arcs of every
+SS and FF)                      port change with the new tree and paths
+clock insertion delay           see section 2.1, 6 to 10 ps later than 1.1
+netlist and parasitics          new cells, spares included, and new wiring
+abstract (LEF)                  same pins, new obstructions of the wiring
+layout (GDS)                    new base layers and wiring
+spare-cell report               new view, for fixes in metal only
+==============================  ==============================================
+
+The function is that of release 1.1. CONTROL bit 1, filter off, is in the
+RTL and no longer an ECO, so software sees no change.
 
 2 Views
 =======
 
-``make eco_views`` writes the hand-off views of release 1.1 into
-``build/eco/final/views`` from the ECO's final database, and ``make
-eco_check_views`` checks them. ``make views`` and ``make check_views`` do the
-same for the release 1.0 layout in ``build/flow/views``. The files are listed
-below.
+``make views`` writes the hand-off views of release 2.0 into
+``build/flow/views`` from the final database, and ``make check_views``
+checks them. The files are listed below.
 
 ==================================  ==========================================
 File                                Content
@@ -46,6 +70,9 @@ File                                Content
                                     with each port budget's reference
                                     register named
 ``brickwork_l1d_shift.sdc``         block constraints of ``shift``
+``brickwork_l1d_spares.rpt``        spare cells: name, master, location,
+                                    nearest unit, and for each spare flop
+                                    the nearest leaf of the ungated tree
 ==================================  ==========================================
 
 2.1 Timing views
@@ -63,17 +90,16 @@ inputs allow for it. The insertion delay that the views state is given below
 for the sharpest clock edge in their tables.
 
 =========  ===================  ===================
-Corner     Release 1.1 (ps)     Release 1.0 (ps)
+Corner     Release 2.0 (ps)     Release 1.1 (ps)
            early / late         early / late
 =========  ===================  ===================
-SS         243.24 / 325.46      240.21 / 318.44
-FF         151.68 / 203.25      148.77 / 197.14
+SS         255.27 / 334.94      243.24 / 325.46
+FF         155.44 / 209.63      151.68 / 203.25
 =========  ===================  ===================
 
-The release 1.1 views are written on parasitics extracted as sign-off
-extracts them, with the platform's via resistances, and the release 1.0
-views on the layout tool's own extraction. The tree is the same, and the 3
-to 7 ps of extra insertion come from the via resistances alone.
+Both releases' views are written on parasitics extracted as sign-off
+extracts them. The 2.0 tree is built anew over the spare cells and the
+repair of a new placement, and is 6 to 12 ps later.
 
 The macros' own timing views are typical only and are derated by 10% in the
 block's constraints, so every figure that passes through a macro is an
@@ -104,6 +130,11 @@ Thirty-six inputs are never read and have no timing arcs:
 driven. ``reg_wdata[1]`` is read from release 1.1 on, so it must be driven
 like the other register port inputs.
 
+The block holds 27 clusters of spare cells (design plan, section 12), tied
+and unconnected at their outputs. A later fix in metal only may connect them
+to any net of the block, so the parent should not rely on the block's
+internal timing or cell count beyond the views of the release it reads.
+
 Software that turns the region filter off writes 2 to CONTROL, and writes 3
 rather than 1 to force one full invalidate while keeping the filter off. A
 reset of the block clears both bits (interface specification, section 9.3).
@@ -122,21 +153,21 @@ block's port registers, which the timing views already include.
 Each port group is timed against the external delay of the interface
 specification, section 12, counted from the mean arrival at the block's
 registers, with a minimum delay of 0. The written SDC names the register
-that stands for the mean. The worst slack of each group on the release 1.1
-layout is listed below, from the port report of ``make eco_checks``, with
-parasitics extracted as sign-off extracts them, in the ``func`` mode.
+that stands for the mean. The worst slack of each group on the release 2.0
+layout F10 is listed below, from the port report of run W8, with parasitics
+extracted as sign-off extracts them, in the ``func`` mode.
 
 ======  =========  =====  ========  ========  =======
 Edge    Direction  Ports  External  Setup SS  Hold FF
                           (ps)      (ps)      (ps)
 ======  =========  =====  ========  ========  =======
-west    in         699    365       +77.7     +6.1
-west    out        1      365       +178.8    +92.6
-east    out        523    410       +155.1    +24.7
-north   in         557    500       +36.3     +6.6
-north   out        627    500       +115.2    +18.8
-south   in         51     455       +99.8     +10.6
-south   out        70     455       +168.4    +24.3
+west    in         699    365       +66.9     +6.1
+west    out        1      365       +170.7    +88.9
+east    out        523    410       +175.4    +37.7
+north   in         557    500       +48.9     +6.2
+north   out        627    500       +101.8    +25.1
+south   in         51     455       +108.4    +6.1
+south   out        70     455       +148.5    +40.3
 ======  =========  =====  ========  ========  =======
 
 The north inputs hold the block's worst setup path (``l2_link_ack`` to the
@@ -160,26 +191,24 @@ have an inverting output, so a chain inverts once for each flop.
 height of the core, each net's straps 10.8 um apart and between the other's.
 The parent connects them on M9. The block's static drop, fed at these
 straps, is 1.01% on VDD and 1.15% on VSS of 0.70 V at the typical corner
-(run W6 on the release 1.1 layout, with the macro powers of the
+(run W8 on the release 2.0 layout, with the macro powers of the
 specification, an estimate). The drop of the parent's grid to these straps
 adds to it, so the parent must stay within 1.99% on VDD and 1.85% on VSS to
-keep the whole within the specification's 3%. The block draws 157.6 mW at
-the typical corner on the sustained workload (run W6), of which 135.0 mW is
-the macros' estimate. The ECO changed neither figure by more than 0.1 mW.
+keep the whole within the specification's 3%. The block draws 157.7 mW at
+the typical corner on the sustained workload (run W8), of which 135.0 mW is
+the macros' estimate. The spare cells leak 1.4 uW of it.
 
 6 Hold at the parent
 ====================
 
-Release 1.1 leaves a hold margin of 6 ps inside the block. Every endpoint
-reads at least +6.05 ps of hold slack at FF, +8.3 ps at TT and +10.3 ps at
-SS, in both modes (run W6), where release 1.0 read +3.2 ps at FF. The flat
-timing of a parent reads hold inside a block of this kind 4 to 6 ps worse
-than the block alone, because the parent's clock tree and its extraction of
-the block's clock pin differ from the block's own, and the block is placed
-228 times, so the margin is kept in the block rather than left to the
-parent. The ECO padded the 85 ends that read under 6 ps at any corner on
-parasitics extracted as sign-off extracts them (run record of the
-filter-off ECO).
+Release 2.0 leaves a hold margin of 6 ps inside the block, as release 1.1
+did. Every endpoint reads at least +6.04 ps of hold slack at FF, +8.8 ps at
+TT and +9.6 ps at SS, in both modes (run W8). The flat timing of a parent
+reads hold inside a block of this kind 4 to 6 ps worse than the block
+alone, because the parent's clock tree and its extraction of the block's
+clock pin differ from the block's own, and the block is placed 228 times,
+so the margin is kept in the block rather than left to the parent. The flow
+closes it on parasitics extracted as sign-off extracts them.
 
 Hold at the ports depends on the parent's clock arrival at ``clk`` relative
 to its neighbours' launching registers, and is checked at the parent with
@@ -195,6 +224,6 @@ The views carry the limits of the sign-off that they come from:
 * The macros have no power views, so the block's power and IR drop use the
   macro powers of the specification and are estimates.
 * The DRC deck of the sign-off command ran on windows that it drew, not on
-  the whole die (run record of the whole sign-off run on F8).
+  the whole die (99 of 493 windows in run W8).
 * The views were checked against each other and the netlist, and were not
   read by a parent design.

@@ -17,9 +17,10 @@ go to L2 over a credit-based port. Writes by other agents arrive as remote
 write notices, each naming a 4 KB region, and an acquire invalidates only the
 lines of regions noticed in the closing epoch.
 
-This document describes release 1.1. Release 1.1 adds the filter-off bit of
-``CONTROL`` (sections 8.2, 9.2 and 9.3), made as an ECO on the release 1.0
-layout. Everything else is as in release 1.0.
+This document describes release 2.0, whose function is that of release
+1.1. Release 1.1 added the filter-off bit of ``CONTROL`` (sections 8.2, 9.2
+and 9.3), made as an ECO on the release 1.0 layout, and release 2.0 holds it
+in the RTL. Everything else is as in release 1.0.
 
 A 48-bit physical address is split as follows.
 

@@ -18,11 +18,12 @@ that other agents wrote in the closing epoch. The block is one flat level,
 ASAP7. It runs on one clock, ``clk``, at 909 ps in the functional mode
 ``func`` and at 10 ns in the scan shift mode ``shift``.
 
-This document describes release 1.1. Release 1.1 adds bit 1 of CONTROL,
-filter off, to ``register_port`` by an ECO on the release 1.0 layout. The
-units, pipelines, floorplan and clocking below are those of release 1.0, and
-the ECO's cells, scan link and hold cells are given in the filter-off ECO
-plan and its run record.
+This document describes release 2.0. Release 1.1 added bit 1 of CONTROL,
+filter off, to ``register_port`` by an ECO on the release 1.0 layout, and
+release 2.0 holds it in the RTL and is laid out again with the same units,
+pipelines, outline, macro places, pins and clocking, and with spare cells
+(section 12). Figures named for layouts F8 and earlier are those of release
+1.0.
 
 What is seen at the ports and registers, the latency rule and the outcome
 of requests that meet are given in the Brickwork-L1D interface specification
@@ -422,11 +423,12 @@ their inputs, at the fast corner with the early derate on the data
 path.
 
 Hold is repaired after the clock tree (by the setup repair, which mends
-hold as well), after global routing with a 2 ps margin, and by ECO on the
-routed database with a 6 ps margin, with the kit's HB delay cells allowed.
-Sign-off extracts each corner on its own and reads hold at FF up to 3 ps
-below the flow, which reads one extraction at both corners.
-Only the ends that miss the margin are padded. In the ECO the fill is
+hold as well), after global routing with a 2 ps margin, and in two rounds
+on the routed database with a 6 ps margin at SS, TT and FF, with the kit's
+HB delay cells allowed. Each round reads parasitics extracted as sign-off
+extracts them, since the layout tool's own extraction read hold at FF up
+to 3 ps higher, and mends slew before it pads hold.
+Only the ends that miss the margin are padded. In each round the fill is
 removed, every routed cell is locked, delay cells go into the gaps, and only
 the nets of new or changed cells are routed again. The port budgets count
 from the mean register arrival, so each stage reads the constraints again
@@ -435,7 +437,9 @@ mean arrival by 50 ps at SS, which covers part of the macros' hold.
 
 Layout F8 holds 2,226 hold cells, against 10,956 on F7. They are broken
 down by cause in the run record of the hold repair, where most of the rest are port
-inputs into registers clocked after the mean.
+inputs into registers clocked after the mean. Release 2.0's layout F10
+holds 2,915, because the 6 ps margin is now closed at every corner on
+sign-off's extraction (record of the release 2.0 respin).
 
 8.3 Threshold voltage
 ---------------------

@@ -36,10 +36,11 @@ File                              Content
 
 The include file needs ``tb`` on the include path.
 
-This plan describes the bench of release 1.1. Release 1.1 changes the bench
-as a patch beside the released files, which stay as they were: section 8
-lists what changed in the released runs and checks, and section 9 describes
-the run added for bit 1 of ``CONTROL``.
+This plan describes the bench of release 2.0, which is the bench of release
+1.1. Release 1.1 changed the bench by a patch beside the released files,
+and release 2.0 holds that change in the locked testbench. Section 8 lists
+what changed in the released runs and checks, and section 9 describes the
+run added for bit 1 of ``CONTROL``.
 
 1.1 Reference model
 -------------------

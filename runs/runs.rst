@@ -36,6 +36,11 @@ E2    4f8d6bf and  hold to 6 ps on sign-off's    sign-off   +36.5   0    +6.05  
       ECO patch    extraction, 95 cells
 R2    4f8d6bf and  release run of 1.1, clean     sign-off   +36.5   0    +6.05  0         0    55% of 43,653 um2
       ECO patch    clone of e0a555a
+F9    25133c8      respin: spares, 1.1 pins,     routed     +48.8   0    +6.1   0         -    55% of 43,653 um2
+                   hold on sign-off's
+                   extraction; W7 failed slew
+F10   25133c8      hold rounds mend slew first   sign-off   +48.7   0    +6.04  0         0    55% of 43,653 um2
+                   (run W8)
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records
@@ -53,12 +58,16 @@ unknowns of the RTL and the strict equivalence proof), ``hold_repair.rst``
 ``signoff_f8.rst`` (the whole sign-off run W5 on F8) and
 ``release_1_0.rst`` (the release run R1 of release 1.0),
 ``eco_filter_off.rst`` (the filter-off ECO, layouts E1 and E2, and its whole
-sign-off run W6) and ``release_1_1.rst`` (the release run R2 of release
-1.1). ``signoff.csv`` holds the figures of the whole run W5 on F8 and of
-the whole run W6 on E2, written by the sign-off command (``make signoff
-SIGNOFF_FLAGS=--record``). E1's figures are the ECO's own reading on
+sign-off run W6), ``release_1_1.rst`` (the release run R2 of release 1.1)
+and ``release_2_0.rst`` (the respin as release 2.0, layouts F9 and F10,
+runs W7, W8 and R3). ``signoff.csv`` holds the figures of the whole run W8
+on F10 under ``brickwork_l1d`` and those of W6 on E2 under
+``brickwork_l1d_eco``, written by the sign-off command (``make signoff
+SIGNOFF_FLAGS=--record``). The 1.0 figures of W5 are in the file at the
+release 1.0 commit. E1's figures are the ECO's own reading on
 sign-off's extraction (``make eco_report``), and its overflow is that of
 the incremental global route.
-From F1 on, WNS and hold are sign-off's at SS and FF with extracted
-parasitics, overflow is global routing's, and DRC counts the deck's markers
+F9's WNS and hold are the flow's final report on sign-off's extraction,
+since W7 was stopped before it wrote its figures. From F1 on, WNS and hold
+are otherwise sign-off's at SS and FF with extracted parasitics, overflow is global routing's, and DRC counts the deck's markers
 in the checked windows (the router's own checker found none).

@@ -147,5 +147,5 @@ needs   = ["build/flow/3_place.def"]
 name    = "spare cluster removed"
 build   = "python3 tests/drop_spare_cluster.py build/flow/3_place.def 5"
 command = "make check_def LAYOUT_DEF=build/flow/3_place.def"
-says    = "spare cluster 05"
+says    = "holds 0 of 26 spare cells"
 needs   = ["build/flow/3_place.def"]
