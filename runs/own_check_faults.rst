@@ -3,15 +3,16 @@
 .. Planted faults that the project's own checks must catch
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Faults planted for the project's own checks
-==========================================
+===========================================
 
 1 Faults
 ========
 
 The sign-off configuration lists five faults, one for each of the project's
-own checks that judges the final design from outside the sign-off command.
+own checks that judges the final design from outside the sign-off command,
+and release 2.0 adds a sixth for the spare cells.
 The command plants each fault in a copy of the project and its build, runs
 the check there and on a clean copy, and passes the fault only if the check
 passes on the clean copy and fails on the faulted one with the stated
@@ -31,6 +32,9 @@ fast view taken from the slow corner   the slow ``func`` Liberty view is copied 
                                        fast one
 data macro turned                      one even data column's macro is placed R0 in the    floorplan check
                                        placed DEF
+spare cluster removed                  the cells of spare cluster 05 are taken out of the  floorplan check
+                                       placed DEF (``tests/drop_spare_cluster.py``),
+                                       release 2.0 on
 =====================================  ==================================================  ===========================
 
 2 Result
@@ -69,3 +73,18 @@ fault. When they were written, the clock report was seen to fail on a port
 register delayed by six buffers, and the bus report on a scratch copy with
 its setup bound raised to 200 ps. No failing input was recorded for the
 layer use check.
+
+3 Spare cluster removed
+=======================
+
+Release 2.0 adds the sixth fault. On a copy of the placed DEF of F10 with
+cluster 05 taken out, the floorplan check printed the line below and failed,
+and it passes on the clean DEF. Its first expected text, ``spare cluster
+05``, also appeared in the passing output, so run W8's faults check refused
+it. The text is now ``holds 0 of 26 spare cells``, and ``signoff run --only
+faults`` passed all six on F10 (349 s).
+
+.. code-block:: text
+
+   MISS: spare cluster 05 at (220.2 21.6) holds 0 of 26 spare cells
+   check_floorplan: 1 misses in /tmp/fault.def
