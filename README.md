@@ -142,9 +142,11 @@ mutants survive (test plan, section 7): the equivalence tool found each not
 equal to the design, and they change only timing that the specification
 leaves free, or need a fill that the L2 must never send. Of the 2,915 hold
 cells, 1,578 are on port inputs into registers clocked after the mean
-arrival, which the locked budgets' minimum delay of 0 asks for. Spare flops
-in the north-east clusters are up to 65 um from a leaf of the ungated
-clock tree (spare-cell report). Only registers carry their unit's name in
+arrival, which the locked budgets' minimum delay of 0 asks for. The spare
+flops of six east clusters lie 44 to 98 um from the nearest flop on a leaf
+of the ungated clock tree, because the crossbar's registers are on gated
+leaves (spare-cell report). The report does not list the ungated nets that
+feed clock gates, which may lie nearer. Only registers carry their unit's name in
 the flat netlist, so spare reach by unit is measured on registers. The
 reset registers' outputs are buffered by the flow's repair, not by a tree
 of their own design. Power and IR drop are estimates because the macros
