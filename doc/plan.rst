@@ -1156,9 +1156,8 @@ A fix follows the rules below, which the cases of the spare-cell review
 * A spare flop's clock pin joins the nearest leaf of the ungated tree in the
   spare-cell report, never a leaf behind a clock gate, which would load the
   bit only while the gate is enabled. On F10 the median distance to such a
-  leaf's nearest flop is 9.7 um, but the flops of the six east clusters
-  (04, 05, 06, 11, 12 and 19, and 25 and 26 in the north-east) lie 34 to
-  98 um away, because the crossbar's registers hang on gated leaves. A fix
+  leaf's nearest flop is 9.7 um, but the flops of the eight clusters on
+  the east side (04, 05, 06, 11, 12, 19, 25 and 26) lie 34 to 98 um away, because the crossbar's registers hang on gated leaves. A fix
   there takes its clock from a nearer ungated net, such as the one that
   feeds a clock gate, which the report does not list. One more sink on a leaf of up to 24
   sinks adds one pin and a short wire to a ``BUFx12`` net, and the fix's

@@ -143,7 +143,7 @@ equal to the design, and they change only timing that the specification
 leaves free, or need a fill that the L2 must never send. Of the 2,915 hold
 cells, 1,578 are on port inputs into registers clocked after the mean
 arrival, which the locked budgets' minimum delay of 0 asks for. The spare
-flops of six east clusters lie 44 to 98 um from the nearest flop on a leaf
+flops of eight clusters on the east side lie 34 to 98 um from the nearest flop on a leaf
 of the ungated clock tree, because the crossbar's registers are on gated
 leaves (spare-cell report). The report does not list the ungated nets that
 feed clock gates, which may lie nearer. Only registers carry their unit's name in
