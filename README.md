@@ -27,8 +27,8 @@ Release 2.0 has no release run yet. Run W8 recorded its figures, and the record 
 **Release 1.1 is commit e0a555a** (release run R2, SIGNOFF PASS with 31
 checks) and **release 1.0 is commit 6ef6d5d** (release run R1, SIGNOFF PASS
 with 30 checks). Each rebuilds from a clone checked out at its commit with
-`make signoff SIGNOFF_FLAGS=--release` (1.1) or `make signoff RELEASE=1.0
-SIGNOFF_FLAGS=--release` (1.0). Their lock check now compares them with a
+`make signoff SIGNOFF_FLAGS=--release`, which signs off that release with
+its own configuration. Their lock check now compares them with a
 lock that holds the 2.0 design (the CONTROL bit 1 RTL and the filter-off
 run), so it fails there, while every other check still judges the release
 as it was.
