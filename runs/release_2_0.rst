@@ -215,3 +215,52 @@ reset and port reports, layer use (M6 16.5% over the data macros), scan
 shift through all 16 chains, the four-state reset check on the RTL and the
 final netlist, netlist latency, and the views check with the pins compared
 with release 1.1.
+
+7 Release run R3
+================
+
+Run R3 checks release 2.0 against the release bars of the sign-off command.
+It was made with ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone
+of commit 13e9d9e with an empty build folder, after run W8 had recorded
+``runs/signoff.csv``. It rebuilt the layout, built the hand-off views, ran
+the sign-off command with nothing open and then the project's own checks,
+in 45.3 minutes in all. Its ``6_final.def`` and final netlist equal W8's
+apart from the header.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 123 s
+   PASS  electrical   13 of 13 items passed, 196 s
+   PASS  slack        36 of 36 items passed, 207 s
+   PASS  drc          3 of 3 items passed, 1077 s
+   PASS  mutants      2 of 2 items passed, 1170 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 325 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS brickwork_l1d: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure of R3 equals W8's (record check 19 of 19), so the figures of
+sections 5 and 6 are R3's too. The own checks passed as listed in section
+6, with these lines among them.
+
+.. code-block:: text
+
+   corners_report: PASS setup, slew and capacitance met and hold 6 ps or more in both modes at every corner
+   scan-shift: PASS 16 chains of 913 to 913 flops, 14608 in all, 784 bits each
+   netlist-latency: PASS 11 runs on build/flow/6_final.v; hit 8, visible 0, forward 3, acquire 137, load_hit_gbps 70.41
+   check_views: 2562 signal pins compared with signoff/release_1_1_pins.def, 0 differ
+   check_views: PASS
+
+Continuous integration (``.ci/run`` in a clean clone with an empty home)
+passed in 430 s, run with four jobs and threads beside R3.
+
+8 Not run or open
+=================
+
+Nothing is open, and the pending list is empty. The equivalence tool left
+the routed netlist undecided at 1,200 s (tools notes, section 3), so it
+rests on the sign-off command's ``equiv`` and ``rtl`` checks. Hold at FF
+meets the 6 ps goal by 0.04 ps. The spare flops of eight east-side clusters
+lie 34 to 98 um from a flop on an ungated leaf (design plan, section 12.5).
+The DRC deck ran on 99 of 493 windows, three mutants survive, power and IR
+drop are estimates, and the views were not read by a parent design.

@@ -41,6 +41,8 @@ F9    25133c8      respin: spares, 1.1 pins,     routed     +48.8   0    +6.1   
                    extraction; W7 failed slew
 F10   25133c8      hold rounds mend slew first   sign-off   +48.7   0    +6.04  0         0    55% of 43,653 um2
                    (run W8)
+R3    25133c8      release run of 2.0, clean     sign-off   +48.7   0    +6.04  0         0    55% of 43,653 um2
+                   clone of 13e9d9e
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records

@@ -22,7 +22,14 @@ The picture is the release 2.0 layout F10 with its spare cells highlighted,
 drawn by `flow/picture.tcl` with the fill and the grid hidden (`make
 picture_spares`). `doc/layout_2_0_cluster.png` shows one cluster close up.
 
-Release 2.0 has no release run yet. Run W8 recorded its figures, and the record of the respin is `runs/release_2_0.rst`.
+**Release 2.0 is commit 13e9d9e.** Its release run R3, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
+ended in SIGNOFF PASS with 31 checks passed and none open, the release bars,
+the record check against run W8, the frozen check against release 1.1's
+pins and outline, the die-area and hold goals and the six faults planted for
+the project's own checks included. The project's own checks and the check
+of the hand-off views passed in the same run, and the pending list is
+empty. Later commits change documents and run records only.
 
 **Release 1.1 is commit e0a555a** (release run R2, SIGNOFF PASS with 31
 checks) and **release 1.0 is commit 6ef6d5d** (release run R1, SIGNOFF PASS
@@ -69,8 +76,9 @@ The record of the respin is `runs/release_2_0.rst`.
 
 ## Targets and results
 
-The figures below are those of run W8 on layout F10, whose record the
-release run compares with its own (`runs/release_2_0.rst`). Runs are
+The figures below are those of release run R3 on commit 13e9d9e, which
+rebuilt layout F10 from a clean checkout with an empty build folder; each
+equals that of the recording run W8 (`runs/release_2_0.rst`). Runs are
 described in `runs/`.
 
 | Target | Specification | Measured | Source |
