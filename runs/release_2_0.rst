@@ -262,5 +262,10 @@ the routed netlist undecided at 1,200 s (tools notes, section 3), so it
 rests on the sign-off command's ``equiv`` and ``rtl`` checks. Hold at FF
 meets the 6 ps goal by 0.04 ps. The spare flops of eight east-side clusters
 lie 34 to 98 um from a flop on an ungated leaf (design plan, section 12.5).
-The DRC deck ran on 99 of 493 windows, three mutants survive, power and IR
-drop are estimates, and the views were not read by a parent design.
+The DRC deck of each run draws 99 of the die's 493 windows. After R3, six
+more draws on F10 (``signoff run --only drc --seed N`` for N = 2 to 7, each
+passing with no judged marker) took about 266 windows together with W8's
+(54%), counted by the centre of the shapes in each window layout on a 2 um
+grid, which merges a few windows of a draw. The whole die was not checked.
+Three mutants survive, power and IR drop are estimates, and the views were
+not read by a parent design.

@@ -160,6 +160,8 @@ reset registers' outputs are buffered by the flow's repair, not by a tree
 of their own design. Power and IR drop are estimates because the macros
 have no power views. The hand-off views were checked against each other,
 the netlist and release 1.1's pins, but were not read by a parent design.
+Seven DRC draws on F10 (W8 and seeds 2 to 7) found no judged marker and took
+about 266 of the 493 windows together (54%).
 
 ## Use
 
