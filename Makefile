@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tests/tests.mk
+include eco/eco.mk
 
 .PHONY: test function signoff release_pins
 

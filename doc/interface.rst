@@ -17,10 +17,13 @@ go to L2 over a credit-based port. Writes by other agents arrive as remote
 write notices, each naming a 4 KB region, and an acquire invalidates only the
 lines of regions noticed in the closing epoch.
 
-This document describes release 2.0, whose function is that of release
-1.1. Release 1.1 added the filter-off bit of ``CONTROL`` (sections 8.2, 9.2
-and 9.3), made as an ECO on the release 1.0 layout, and release 2.0 holds it
-in the RTL. Everything else is as in release 1.0.
+This document describes release 2.1. Release 1.1 added the filter-off bit
+of ``CONTROL`` (sections 8.2, 9.2 and 9.3), made as an ECO on the release 1.0
+layout, and release 2.0 holds it in the RTL. Release 2.1 adds the notice
+filter-off bit, bit 2 of ``CONTROL`` (sections 7.2, 9.2 and 9.4), made as a
+metal-only change on the spare cells of release 2.0. Release 2.0 is release
+2.1 with bit 2 absent: it ignores ``reg_wdata[2]`` and reads the bit as 0.
+Everything else is as in release 1.0.
 
 A 48-bit physical address is split as follows.
 
@@ -327,7 +330,8 @@ Each notice is stamped with the epoch current at the edge that samples it.
 Each entry has two flags, written in the current epoch and written in the
 closing epoch, which reset clears. A recent-region filter drops a notice
 whose region was recorded in the current epoch by one of the last four
-recorded notices. Other notices wait in a 16-entry notice buffer, in order,
+recorded notices, unless bit 2 of ``CONTROL`` turns it off (section 9.4).
+Other notices wait in a 16-entry notice buffer, in order,
 until the table writer takes them, one a cycle when the table is free. The
 action depends on the entry's flags and the notice's stamp.
 
@@ -421,7 +425,9 @@ Offset   Name                    Access  Content
                                          cleared by the block when that acquire completes;
                                          bit 1 (release 1.1): filter off, every acquire is a
                                          full invalidate while it is set, never cleared by
-                                         the block
+                                         the block; bit 2 (release 2.1): notice filter off,
+                                         the recent-region filter of notices drops no
+                                         notice while it is set, never cleared by the block
 0x0008   ``STATUS``              RO      bit 0 link up, bit 1 walk active, [6:2] notice
                                          buffer level, [11:7] tracker entries in use,
                                          [17:12] request credits held
@@ -446,11 +452,12 @@ release.
 9.3 CONTROL and acquires
 ------------------------
 
-Both bits of ``CONTROL`` are 0 after reset, and a write sets both from
-``reg_wdata[1:0]``. A write taken at edge *t* loads the register at edge
+The three bits of ``CONTROL`` are 0 after reset, and a write sets all three
+from ``reg_wdata[2:0]``. A write taken at edge *t* loads the register at edge
 *t* + 1, the edge before the one at which ``reg_ack`` is sampled high. A read
-taken at edge *t* returns both bits as they stand after edge *t*, in
-``reg_rdata[1:0]``, with bits [31:2] at zero.
+taken at edge *t* returns the three bits as they stand after edge *t*, in
+``reg_rdata[2:0]``, with bits [31:3] at zero. This section gives the rules of
+bits 0 and 1, which bit 2 does not change; section 9.4 gives those of bit 2.
 
 Bit 1 turns off the region filter of acquires, so that every acquire is a
 full invalidate. It does not touch the recent-region filter of notices
@@ -491,8 +498,8 @@ after *c*                acts on the next acquire     acts on every later acquir
 A write of 0 to bit 1 loaded at edge *w* turns filtering back on for every
 acquire accepted at *w* or later. With both bits set an acquire is one full
 invalidate, after which bit 0 is clear and bit 1 is still set. Because a
-write sets both bits, software that keeps bit 1 set writes 3 to force one
-full invalidate, and a write of 1 alone clears bit 1.
+write sets every bit, software that keeps bit 1 set writes 3 to force one
+full invalidate, and a write of 1 alone clears bits 1 and 2.
 
 A reset of the block clears both bits, so filtering is on after it until
 software writes bit 1 again. Let *h* be the first edge that samples ``rst_n``
@@ -504,6 +511,51 @@ that can be accepted. An access that was in progress when the reset began
 gets no acknowledge (section 11), so a requester that holds ``reg_req`` has
 it taken again at *h* + 1, and a write of bit 1 in that access takes effect
 then.
+
+9.4 CONTROL and notices
+-----------------------
+
+Bit 2 turns off the recent-region filter of notices (section 7.2). While it
+is set the filter drops no notice: every notice that is recorded at all goes
+to the notice buffer and the table writer, and ``NOTICES_FILTERED`` does not
+count. Bit 2 changes nothing else. The forward path (section 7.1), the
+recording window after reset, the stamps, the table's rules (section 7.2),
+the buffer and its bounded wait, the walk and bits 0 and 1 behave as with
+bit 2 clear, and a write that changes only bit 2 changes no acquire.
+
+The filter keeps its four recent regions while the bit is set: every notice
+that enters the buffer is remembered, as with the bit clear, and an
+accepted acquire still empties the filter. A notice sampled at edge *n* is
+judged by the filter in the cycle after *n*, with bit 2 as it stands after
+edge *n*. The rules are given below for a write whose register load edge is
+*w* (section 9.3).
+
+======================  ==================================  ==================================
+Notice sampled at       Bit 2 written with 1 at *w*          Bit 2 written with 0 at *w*
+======================  ==================================  ==================================
+*w* - 1 or earlier      filtered as before the write        as before the write
+*w*                     not dropped                         filtered against the four regions
+                                                            last remembered, those stored
+                                                            while the bit was set included
+*w* + 1 or later        not dropped, while the bit holds    filtered, while the bit is clear
+======================  ==================================  ==================================
+
+A notice dropped by the filter is never stored, so a notice sampled at
+*w* - 1 that the filter drops stays dropped. Bit 2 never acts on a notice
+twice: the filter's verdict on a notice is taken in one cycle only.
+
+A reset of the block clears bit 2, so the filter is on after it. With the
+reset at edge *h* as in section 9.3, a write of bit 2 presented in the first
+cycle after the reset is taken at *h* + 1 and loads ``CONTROL`` at *h* + 2;
+notices sampled up to *h* + 1 are not recorded (section 2.2), so every
+recorded notice after that reset is judged with the bit as written.
+
+With bit 2 set, every bound of the block holds under any notice traffic: a
+notice leaves exactly three cycles after it arrives, is visible to an
+acquire within six, an acquire completes within 140 cycles and a load hit
+returns in 8, and the block serves 70 GB/s of hits. The filter only removes
+notices from the buffer's traffic, and the bounds are met with a stream of
+notices that all name different regions, which the filter never drops.
 
 10 Requests that meet
 =====================
