@@ -330,8 +330,11 @@ Each notice is stamped with the epoch current at the edge that samples it.
 Each entry has two flags, written in the current epoch and written in the
 closing epoch, which reset clears. A recent-region filter drops a notice
 whose region was recorded in the current epoch by one of the last four
-recorded notices, unless bit 2 of ``CONTROL`` turns it off (section 9.4).
-Other notices wait in a 16-entry notice buffer, in order,
+notices that the filter passed, unless bit 2 of ``CONTROL`` turns it off
+(section 9.4). The filter remembers every notice that it passes, one that
+finds the buffer full included, and reset and an accepted acquire empty it.
+The notice sampled at an acquire's acceptance edge is in the closing epoch
+and is never dropped. Other notices wait in a 16-entry notice buffer, in order,
 until the table writer takes them, one a cycle when the table is free. The
 action depends on the entry's flags and the notice's stamp.
 
@@ -498,10 +501,11 @@ after *c*                acts on the next acquire     acts on every later acquir
 A write of 0 to bit 1 loaded at edge *w* turns filtering back on for every
 acquire accepted at *w* or later. With both bits set an acquire is one full
 invalidate, after which bit 0 is clear and bit 1 is still set. Because a
-write sets every bit, software that keeps bit 1 set writes 3 to force one
-full invalidate, and a write of 1 alone clears bits 1 and 2.
+write sets every bit, software that keeps bit 1 set writes 3 (7 with bit 2
+set) to force one full invalidate, and a write of 1 alone clears bits 1 and
+2.
 
-A reset of the block clears both bits, so filtering is on after it until
+A reset of the block clears all three bits, so filtering is on after it until
 software writes bit 1 again. Let *h* be the first edge that samples ``rst_n``
 high. ``req_ready`` is loaded high at *h* + 2 at the earliest, so the first
 acquire is accepted at *h* + 3 or later. A register access presented before
@@ -517,15 +521,19 @@ then.
 
 Bit 2 turns off the recent-region filter of notices (section 7.2). While it
 is set the filter drops no notice: every notice that is recorded at all goes
-to the notice buffer and the table writer, and ``NOTICES_FILTERED`` does not
-count. Bit 2 changes nothing else. The forward path (section 7.1), the
-recording window after reset, the stamps, the table's rules (section 7.2),
-the buffer and its bounded wait, the walk and bits 0 and 1 behave as with
-bit 2 clear, and a write that changes only bit 2 changes no acquire.
+to the notice buffer and the table writer, or counts in
+``BUFFER_OVERFLOWS`` if it finds the buffer full, and ``NOTICES_FILTERED``
+does not count. Bit 2 changes nothing else. The forward path (section 7.1),
+the recording window after reset, the stamps, the table's rules (section
+7.2), the buffer and its bounded wait and the walk behave as with bit 2
+clear. A write always rewrites bits 0 and 1 by the rules of section 9.3, so
+software that changes bit 2 writes the two other bits as it wants them: a 1
+in bit 0 forces a full invalidate at the next acquire, also when the bit was
+written only to keep it set.
 
 The filter keeps its four recent regions while the bit is set: every notice
-that enters the buffer is remembered, as with the bit clear, and an
-accepted acquire still empties the filter. A notice sampled at edge *n* is
+that it passes is remembered, as with the bit clear, and reset and an
+accepted acquire still empty it. A notice sampled at edge *n* is
 judged by the filter in the cycle after *n*, with bit 2 as it stands after
 edge *n*. The rules are given below for a write whose register load edge is
 *w* (section 9.3).
