@@ -307,10 +307,23 @@ proc next_stops {net} {
     return $stops
 }
 
+set spares_used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+    set listing [open $::env(SPARES_USED)]
+    foreach line [split [read $listing] "\n"] {
+        if {[string trim $line] eq ""} continue
+        dict set spares_used [lindex [split $line "\t"] 0] [lindex [split $line "\t"] 2]
+    }
+    close $listing
+    foreach name [dict keys $spares_used] {
+        if {[$block findInst $name] eq "NULL"} { miss "used spare $name is not in the layout" }
+    }
+}
+
 if {$is_placed} {
     set flops {}
     foreach inst [$block getInsts] {
-        if {[string match ${spare_prefix}_* [$inst getName]]} continue
+        if {[string match ${spare_prefix}_* [$inst getName]] && ![dict exists $spares_used [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} { dict set flops [$inst getName] 0 }
     }
     foreach inst [$block getInsts] {
@@ -379,8 +392,11 @@ if {$is_placed} {
 # -----------------------------------------------------------------------------
 # A floorplan holds none (SPARES=none). A placed layout holds every cluster
 # at its site with the whole mix, each input on a tie of its own cluster and
-# each output open, and every unit has a cluster within reach.
+# each output open, and every unit has a cluster within reach. A metal-only
+# ECO lists the spares that it wired (SPARES_USED): those are driven and
+# loaded by logic instead, and a used spare flop is in a chain.
 set spares_wanted [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : "required"}]
+set used_total 0
 set clusters [spare_cells $block]
 set sites [spare_sites $block]
 if {$spares_wanted eq "none"} {
@@ -397,6 +413,7 @@ if {$spares_wanted eq "none"} {
         set cells [expr {[dict exists $clusters $cluster] ? [dict get $clusters $cluster] : {}}]
         set kinds [dict create]
         set wrong 0
+        set used_here 0
         foreach inst $cells {
             set master [[$inst getMaster] getName]
             lassign [$inst getLocation] x y
@@ -405,6 +422,27 @@ if {$spares_wanted eq "none"} {
             }
             if {$master eq $spare_tie} continue
             dict incr kinds $master
+            if {[dict exists $spares_used [$inst getName]]} {
+                incr used_here
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] in {POWER GROUND}} continue
+                    set net [$iterm getNet]
+                    set driver ""
+                    if {$net ne "NULL"} {
+                        foreach pin [$net getITerms] {
+                            if {[$pin isOutputSignal]} { set driver [[$pin getInst] getName] }
+                        }
+                        if {[$net getBTerms] ne ""} { set driver port }
+                    }
+                    if {[$mterm getIoType] eq "INPUT" && ($driver eq "" || [string match ${spare_prefix}_*_tie_* $driver])} {
+                        miss "used spare [$inst getName] pin [$mterm getName] is not driven by logic"
+                    } elseif {[$mterm getIoType] eq "OUTPUT" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+                        miss "used spare [$inst getName] output [$mterm getName] drives nothing"
+                    }
+                }
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -433,13 +471,14 @@ if {$spares_wanted eq "none"} {
             incr held [expr {min($found_count, $count)}]
         }
         incr spare_total $held
-        if {$held == $mix_count && !$wrong} { incr cluster_count }
+        incr used_total $used_here
+        if {$held == $mix_count && !$wrong && !$used_here} { incr cluster_count }
         if {$held != $mix_count} {
             miss [format "spare cluster %02d at (%.1f %.1f) holds %d of %d spare cells" \
                 $cluster [um $site_x] [um $site_y] $held $mix_count]
         }
-        lappend checked [format "spare cluster %02d at (%.1f %.1f): %d of %d spare cells" \
-            $cluster [um $site_x] [um $site_y] $held $mix_count]
+        lappend checked [format "spare cluster %02d at (%.1f %.1f): %d of %d spare cells, %d used, %d left" \
+            $cluster [um $site_x] [um $site_y] $held $mix_count $used_here [expr {$held - $used_here}]]
     }
     foreach cluster [dict keys $clusters] {
         if {$cluster >= [llength $sites]} { miss "spare cluster $cluster has no site" }
@@ -485,7 +524,10 @@ if {$spares_wanted eq "none"} {
             miss [format "unit %s has no spare cluster within %.0f um of its centroid (%.1f um)" $unit $spare_reach [um $centre]]
         }
     }
-    lappend checked "spares: $cluster_count of [llength $sites] clusters whole, $spare_total spare cells"
+    lappend checked "spares: $cluster_count of [llength $sites] clusters whole, $spare_total spare cells, $used_total used, [expr {$spare_total - $used_total}] left"
+    if {$used_total != [dict size $spares_used]} {
+        miss "$used_total spares found in use, [dict size $spares_used] listed"
+    }
 }
 
 # -----------------------------------------------------------------------------

@@ -252,7 +252,7 @@ check_final: $(FLOW_DIR)/6_final.odb
 
 # The floorplan check on one DEF, for planted faults
 check_def:
-	LAYOUT_DEF=$(LAYOUT_DEF) $(LAYOUT) flow/check_floorplan.tcl
+	$(if $(SPARES_USED),SPARES_USED=$(SPARES_USED)) LAYOUT_DEF=$(LAYOUT_DEF) $(LAYOUT) flow/check_floorplan.tcl
 
 # The routed block with its spare cells highlighted, and one cluster close up
 picture_spares: $(FLOW_DIR)/6_final.odb

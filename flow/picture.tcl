@@ -31,9 +31,17 @@ proc draw_picture {} {
         }
         gui::set_display_controls "Instances/Physical/*" visible false
     }
-    # Cells whose names match are highlighted, such as the spare cells.
+    # Cells whose names match are highlighted, such as the spare cells, and
+    # listed nets in a second colour, such as an ECO's.
     if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-        select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+        foreach pattern $::env(PICTURE_HIGHLIGHT) {
+            select -type Inst -name $pattern -highlight 0
+        }
+    }
+    if {[info exists ::env(PICTURE_NETS)]} {
+        foreach name $::env(PICTURE_NETS) {
+            select -type Net -name $name -highlight 1
+        }
     }
     if {[info exists ::env(PICTURE_AREA)]} {
         save_image -area $::env(PICTURE_AREA) -resolution 0.02 $::env(IMAGE)

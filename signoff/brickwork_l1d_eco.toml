@@ -11,18 +11,42 @@ synth = "build/eco/1_synth.v"
 def   = "build/eco/7_final.def"
 gds   = "build/eco/7_final.gds"
 
-# Release 2.0 is a drop-in for release 1.1: a parent keeps its outline,
-# ports and pins. The start holds only those, taken from the 1.1 layout.
+# Release 2.1 changes metal and vias only. The start is release 2.0's final
+# layout as make rebuilds it: the base layers, pins, outline and clock tree
+# are kept, and so are the grid layers, which the ECO's routing never uses.
 [frozen]
-start  = "signoff/release_1_1_pins.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out again from its own RTL, with spare cells, and replaces release 1.1 in the parent unchanged"
+start  = "build/flow/6_final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+except = ["spare_02_sdfhx1_l_0"]
+reason = "the notice filter-off bit is a spare flop of cluster 02 that joins clock leaf clknet_leaf_117_clk as its 17th sink"
 
-# Hold margin left to the parent, whose flat timing reads hold inside the
-# block 4 to 6 ps worse than the block alone
+# Hold margin left to the parent, as in release 2.0
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.006
+
+# A metal-only change: no cell added, removed, moved or resized, and only
+# the nets that the ECO plan lists are routed again
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 41
 
 # Modes
 [[mode]]
@@ -105,47 +129,49 @@ names  = [
 reason = "a request is a whole line, so the byte offset req_addr[5:0] is ignored, and the only writable register bits are CONTROL bits 0 to 2, so reg_wdata[31:3] is never stored"
 
 # Faults planted in a copy, each caught by one of the project's own checks
+# on the ECO layout, netlist or patched sources
 [[fault]]
 name    = "scan chain cut"
-build   = "sed -i '0,/\\.SI([^)]*)/s//.SI(scan_en)/' build/flow/6_final.v"
-command = "make scan-shift"
+build   = "sed -i '0,/\\.SI([^)]*)/s//.SI(scan_en)/' build/eco/7_final.v"
+command = "make eco_scan_shift"
 says    = "scan-shift: FAIL"
-needs   = ["build/flow/6_final.v"]
+needs   = ["build/eco/7_final.v", "build/eco/spares_used.txt"]
 
 [[fault]]
 name    = "link state without reset"
 patch   = "tests/cases/link_state_without_reset.patch"
-command = "make reset-x"
+command = "make eco_reset_x"
 says    = "reset-x: FAIL on rtl"
-needs   = ["build/flow/6_final.v"]
+needs   = ["build/eco/7_final.v"]
 
 [[fault]]
 name    = "notice forward one cycle late"
 patch   = "tests/cases/late_notice_forward.patch"
-build   = "make synth"
-command = "make netlist-latency NETLIST=build/flow/1_synth.v"
+build   = "make eco_synth"
+command = "make eco_netlist_latency ECO_NETLIST=build/eco/1_synth.v"
 says    = "bounds missed: notice visibility notice forward"
-needs   = ["build/flow/1_synth.v", "build/flow/synth.sum"]
+needs   = ["build/eco/1_synth.v", "build/eco/synth.sum", "build/eco/sources.sum", "build/eco/sources.done"]
 
 [[fault]]
 name    = "fast view taken from the slow corner"
-build   = "cp build/flow/views/brickwork_l1d_func_slow.lib build/flow/views/brickwork_l1d_func_fast.lib"
-command = "make check_views"
+build   = "cp build/eco/final/views/brickwork_l1d_func_slow.lib build/eco/final/views/brickwork_l1d_func_fast.lib"
+command = "make eco_check_views"
 says    = "fast delays not below the slow ones"
-needs   = ["build/flow/views/brickwork_l1d.lef", "build/flow/views/brickwork_l1d.v",
-           "build/flow/views/brickwork_l1d_func_slow.lib", "build/flow/views/brickwork_l1d_func_fast.lib",
-           "build/flow/views/brickwork_l1d_shift_slow.lib", "build/flow/views/brickwork_l1d_shift_fast.lib"]
+needs   = ["build/eco/final/views/brickwork_l1d.lef", "build/eco/final/views/brickwork_l1d.v",
+           "build/eco/final/views/brickwork_l1d_func_slow.lib", "build/eco/final/views/brickwork_l1d_func_fast.lib",
+           "build/eco/final/views/brickwork_l1d_shift_slow.lib", "build/eco/final/views/brickwork_l1d_shift_fast.lib",
+           "build/flow/6_final.def"]
 
 [[fault]]
 name    = "data macro turned"
-build   = "sed -i '/fakeram_256x64 + FIXED/{s/) FN ;/) N ;/;:a;n;ba}' build/flow/3_place.def"
-command = "make check_def LAYOUT_DEF=build/flow/3_place.def"
+build   = "sed -i '/fakeram_256x64 + FIXED/{s/) FN ;/) N ;/;:a;n;ba}' build/eco/7_final.def"
+command = "make check_def LAYOUT_DEF=build/eco/7_final.def SPARES_USED=build/eco/spares_used.txt"
 says    = "is R0, not MY"
-needs   = ["build/flow/3_place.def"]
+needs   = ["build/eco/7_final.def", "build/eco/spares_used.txt"]
 
 [[fault]]
 name    = "spare cluster removed"
-build   = "python3 tests/drop_spare_cluster.py build/flow/3_place.def 5"
-command = "make check_def LAYOUT_DEF=build/flow/3_place.def"
+build   = "python3 tests/drop_spare_cluster.py build/eco/7_final.def 5"
+command = "make check_def LAYOUT_DEF=build/eco/7_final.def SPARES_USED=build/eco/spares_used.txt"
 says    = "holds 0 of 26 spare cells"
-needs   = ["build/flow/3_place.def"]
+needs   = ["build/eco/7_final.def", "build/eco/spares_used.txt"]

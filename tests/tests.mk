@@ -8,6 +8,8 @@ CHECKS_DIR    ?= build/checks
 TEST_THREADS  ?= 4
 TEST_SEED     ?= 1
 SCAN_SPREAD   ?= 1
+# Spare flops that a metal-only ECO spliced into a chain
+SCAN_SPARE_FLOPS ?= 0
 CHECK_SECONDS ?= 600
 CELL_MODELS    = $(CHECKS_DIR)/cells/cells.v
 MACRO_MODELS   = $(sort $(wildcard tb/models/*.v))
@@ -36,6 +38,7 @@ scan-shift: $(CELL_MODELS)
 	$(call need_netlist,scan-shift)
 	$(call file_list,$(CHECKS_DIR)/scan_shift/files.f,$(MACRO_MODELS) $(CELL_MODELS) $(NETLIST) tests/scan_shift_tb.sv)
 	@flops=$$(grep -E '^\s*SDFH\w+_ASAP7_75t_\w+ ' $(NETLIST) | grep -cvE '^\s*\S+\s+\\?spare_' || true); \
+	 flops=$$((flops + $(SCAN_SPARE_FLOPS))); \
 	 $(RUN_BENCH) scan-shift $(CHECKS_DIR)/scan_shift/sim.log $(CHECK_SECONDS) \
 	    $(SIMULATE_BENCH) $(CHECKS_DIR)/scan_shift/files.f scan_shift_tb $(TEST_SEED) $(TEST_THREADS) +flops=$$flops +spread=$(SCAN_SPREAD)
 
