@@ -257,3 +257,54 @@ P9    A spare flop spliced into a chain makes   minor     Every chain holds 913 
       it one flop longer than the rest.                   so one splice leaves the lengths one flop     check in W8
                                                           apart, which the scan check allows.
 ====  ========================================  ========  ============================================  ========================================
+
+4 Release 2.1 notice filter-off ECO
+===================================
+
+The release 2.1 notice filter-off ECO plan (the new bit as a metal-only
+change on the spare cells of release 2.0) was reviewed before the layout
+against the requirements, the interface specification with the new bit and
+the plan with its RTL patch alone. The review worked reset alone in traffic
+with the bit set, an access in the first cycle after reset, writes of the
+bit during a walk and one edge before, at and after the sampling edge of a
+notice that the filter would drop, scan shift through the chain that holds
+the new flop, hold on ``reg_wdata[2]`` into the flop and setup of the new
+terms, and checked the gate mapping against the RTL in every state,
+``acquire_accept`` and the recording window included. Those cases passed:
+the gates give the table of section 9.4 exactly, and the bounds hold with
+the bit set. The faults that the cases showed are listed below. W9 is the
+whole sign-off run of the ECO and R4 its release run.
+
+====  ========================================  ========  ============================================  ========================================
+Id    Failing case                              Severity  Fix or reason for none                        Covering test or run
+====  ========================================  ========  ============================================  ========================================
+E1    With bit 0 pending, software reads        minor     Interface sections 9.3 and 9.4: a write       ``+test=notice_filter_off`` (writes
+      ``CONTROL`` as 001 and writes 101 to set            rewrites bits 0 and 1 by section 9.3, so      around acquires, a write of 1 clearing
+      bit 2; the write rearms bit 0 and the               software writes them as it wants them, and    bits 1 and 2) in W9 and R4
+      next acquire is a full invalidate,                  the advice reads "write 3 (7 with bit 2
+      against section 9.4's "a write that                 set)"; "both bits" reads "all three bits".
+      changes only bit 2 changes no acquire".
+E2    With the buffer full in a walk, notices   minor     Interface sections 7.2 and 9.4: the filter    the bench's filter model, which
+      X, X on consecutive edges: the RTL                  remembers every notice that it passes, one    remembers an overflowed notice;
+      remembers the first X though it                     that finds the buffer full included, and      ``+test=notice_filter_off`` (buffer at
+      overflows and drops the second, which               reset and an accepted acquire empty it.       16 with the bit set, four overflows)
+      section 7.2 did not allow for.                                                                    in W9 and R4
+E3    The plan gave no SS hold figure, timed    minor     Plan section 6 gives hold at SS, TT and FF;   ``make eco_paths`` (every touched net
+      the two new scan links in the                       the touched-path report times every touched   and the leaf's other paths, both modes,
+      ``func`` mode only, and listed none of              net and the leaf's other paths in both        three corners) and the final report in
+      the cases of section 9.4 among its                  modes; plan section 7 lists the cases of      W9; ``+test=notice_filter_off``
+      checks.                                             the new run.
+E4    Routing the 33 touched nets again in      minor     Plan section 5: the router cannot extend a    sign-off ``frozen`` (base layers, clock
+      full replaces the wiring to the 16                  held wire, so touched nets are routed again   tree, V7 to M9) and ``goals``
+      sinks of the clock leaf, and nets with              in full, and the held layers are those that   (nets_rerouted at most 41), and
+      M6 and M7 wires (the inverted reset)                no touched net uses: V7, M8, V8 and M9. The   ``make eco_paths`` in W9
+      break "M6 to M9 unchanged".                         clock tree check judges cells, places and
+                                                          sinks; the leaf's paths are timed again.
+E5    ``increments_q[26]`` is 0 in every        minor     None: the flop is a scan flop of 2.0's        the chain check of ``eco/connect.tcl``
+      state in the RTL, so synthesis could                netlist. The script takes the pair from the   and ``make eco_scan_shift`` (16 chains,
+      have removed it and the splice could                netlist and stops unless ``increments_q``     913 to 914 flops) in W9
+      not be made as written.                             ``[24]`` feeds ``[26]``'s scan input.
+E6    The new wire adds up to about 518 um,     minor     Plan section 5 gives the routed lengths of    ``eco/wires.py`` on the ECO build of W9
+      not 450, and bit 1's data path has two              the 41 nets (1,083 um), and section 6 gives
+      gates, not one.                                     bit 1's path as two gates.
+====  ========================================  ========  ============================================  ========================================

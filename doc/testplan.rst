@@ -154,7 +154,9 @@ the specification fixes.
 3 Runs
 ======
 
-The bench has eleven runs, listed below with what each covers. R1 to R12 are
+The bench has eleven runs, listed below with what each covers. Release 2.1
+adds a twelfth, ``+test=notice_filter_off``, in the testbench patch of its
+ECO. R1 to R12 are
 the findings of the design review, and S1 to S5 are the later review cases of
 the same document.
 
@@ -232,7 +234,27 @@ Run                                     Content
                                         and a table conflict with the bit set, the bit set in
                                         traffic, resets with the bit set and accesses across
                                         them (section 9)
+``+test=notice_filter_off``             ``CONTROL`` bit 2 (release 2.1): read back, repeated
+                                        regions with the bit clear and set, repeats stored while
+                                        set pushing older regions out of the filter, writes
+                                        loaded one edge before, at and after the sampling edge
+                                        of a repeated notice in both directions, a full buffer
+                                        behind a region still being invalidated, the bit set and
+                                        cleared during a walk, writes around acquires, hit
+                                        bandwidth, notice visibility and back-to-back acquires
+                                        under a notice a cycle with the bit set, reset in
+                                        traffic with the bit set and its first access after
+                                        (sections 7.2, 9.3 and 9.4)
 ======================================  =========================================================
+
+In the patched testbench the reference model holds the recent-region filter
+itself: the four regions that it last passed, overflowed notices included,
+emptied by reset and an accepted acquire, each notice judged with bit 2 as
+it stands after the notice's sampling edge. ``NOTICES_FILTERED`` is checked
+exactly while no notice has overflowed, and only bounded after one, by the
+notices judged with the bit clear. The model was written while the
+specification left an overflowed notice's place in the filter open, and
+was not tightened when section 7.2 fixed it, so this stays a weaker check.
 
 The review findings and cases are covered by the runs below.
 
@@ -289,6 +311,9 @@ Run                                     Figures
                                         ``acquire_cycles``
 ``+test=random``                        ``notice_forward_cycles``, ``acquire_cycles``
 ``+test=filter_off``                    ``hit_latency_cycles``, ``notice_forward_cycles``,
+                                        ``acquire_cycles``
+``+test=notice_filter_off``             ``load_hit_gbps``, ``hit_latency_cycles``,
+                                        ``notice_visible_cycles``, ``notice_forward_cycles``,
                                         ``acquire_cycles``
 ======================================  ===================================================
 
