@@ -17,12 +17,41 @@ forward, register port, clock, reset and scan are on the south. The block
 is meant to be placed unrotated (R0), so that each group of ports faces its
 neighbour. Ports, registers and behaviour are specified in the interface
 specification, and the floorplan, clocking and spare cells in the plan.
-These notes describe release 2.0, which is laid out again from its own RTL
-with spare cells and replaces release 1.1 in the parent without a change to
-the parent's floorplan.
+These notes describe release 2.1, a metal-only change of release 2.0 that
+adds ``CONTROL`` bit 2, notice filter off, built from 2.0's spare cells.
+Release 2.0 was laid out again from its own RTL with spare cells and
+replaced release 1.1 in the parent without a change to the parent's
+floorplan.
 
-1.1 Replacing release 1.1
--------------------------
+1.1 Replacing release 2.0 by release 2.1
+----------------------------------------
+
+Release 2.1 keeps every cell of release 2.0 with its master and place, the
+fill, the die, the core, the signal pins and their order, the supply
+straps, the clock tree's cells and the layers V7, M8, V8 and M9 (the frozen
+check of its sign-off configuration against 2.0's final layout). Only the
+wiring on M1 to M7 and the vias V1 to V6 change, on 41 nets, so a respin
+needs new masks for those layers only. A parent keeps its floorplan, its
+placement of the block, its pin access and its power connection, and reads
+the items below again.
+
+==============================  ==============================================
+Item                            Why it must be read again
+==============================  ==============================================
+timing views (each mode,        ``reg_wdata[2]`` gains setup and hold arcs,
+SS and FF)                      and the arcs of the register port change
+netlist and parasitics          14 spares wired, 41 nets routed again
+abstract (LEF)                  same pins, obstructions of the new wiring
+layout (GDS)                    new wiring on M1 to M7
+spare-cell report               14 spares marked as used, 688 left
+==============================  ==============================================
+
+Software sees a new bit (interface specification, section 9.4), and
+``reg_wdata[2]`` is read from release 2.1 on, so it must be driven like the
+other register port inputs.
+
+1.2 Replacing release 1.1 by release 2.0
+----------------------------------------
 
 Release 2.0 keeps the die, the core, the signal pins (name, layer, shape
 and place) and their order, and the supply straps of release 1.1. The views
@@ -51,8 +80,10 @@ RTL and no longer an ECO, so software sees no change.
 =======
 
 ``make views`` writes the hand-off views of release 2.0 into
-``build/flow/views`` from the final database, and ``make check_views``
-checks them. The files are listed below.
+``build/flow/views`` from the final database, and ``make eco_views`` those of
+release 2.1 into ``build/eco/final/views`` from the ECO's database, with the
+same files; ``make check_views`` and ``make eco_check_views`` check them, the
+second against 2.0's pins. The files are listed below.
 
 ==================================  ==========================================
 File                                Content
@@ -71,8 +102,10 @@ File                                Content
                                     register named
 ``brickwork_l1d_shift.sdc``         block constraints of ``shift``
 ``brickwork_l1d_spares.rpt``        spare cells: name, master, location,
-                                    nearest unit, and for each spare flop
-                                    the nearest leaf of the ungated tree
+                                    nearest unit and use, for each spare
+                                    flop the nearest leaf of the ungated
+                                    tree, and the spares used and left by
+                                    cluster
 ==================================  ==========================================
 
 2.1 Timing views
@@ -124,20 +157,24 @@ blocks stacked in a column join with straight vertical wires. The notice
 path has three registers in every instance, so the forward latency is the
 same everywhere.
 
-Thirty-six inputs are never read and have no timing arcs:
-``req_addr[5:0]`` (a request is a whole line) and ``reg_wdata[31:2]``
-(only bits 0 and 1 of CONTROL are writable). They may be tied or left
-driven. ``reg_wdata[1]`` is read from release 1.1 on, so it must be driven
-like the other register port inputs.
+Thirty-five inputs are never read and have no timing arcs:
+``req_addr[5:0]`` (a request is a whole line) and ``reg_wdata[31:3]``
+(only bits 0 to 2 of CONTROL are writable). They may be tied or left
+driven. ``reg_wdata[1]`` is read from release 1.1 on and ``reg_wdata[2]``
+from release 2.1 on, so both must be driven like the other register port
+inputs.
 
 The block holds 27 clusters of spare cells (design plan, section 12), tied
-and unconnected at their outputs. A later fix in metal only may connect them
+and unconnected at their outputs, of which release 2.1 uses 14 in clusters
+00, 02, 03 and 07. A later fix in metal only may connect them
 to any net of the block, so the parent should not rely on the block's
 internal timing or cell count beyond the views of the release it reads.
 
 Software that turns the region filter off writes 2 to CONTROL, and writes 3
-rather than 1 to force one full invalidate while keeping the filter off. A
-reset of the block clears both bits (interface specification, section 9.3).
+rather than 1 to force one full invalidate while keeping the filter off.
+Every write sets all three bits, so software that keeps the notice filter
+off adds 4 to each value. A reset of the block clears all three bits
+(interface specification, sections 9.3 and 9.4).
 
 4 Clock, reset and scan
 =======================

@@ -1221,3 +1221,19 @@ the bank address and enables and +161.4 ps for the tag read into the walk.
 Every path of the block holds at least +6.1 ps of hold at FF. A fix on the
 register port or the notice unit has about 50 ps of setup room, one gate and
 a short detour, and a fix on the tag compare about 125 ps.
+
+12.7 Use in release 2.1
+-----------------------
+
+Release 2.1 adds ``CONTROL`` bit 2, notice filter off, as the first
+metal-only change on these spares (release 2.1 notice filter-off ECO plan).
+It takes 14 spares of clusters 00, 02, 03 and 07: the bit's flop, its load,
+reset and read gates and the ``reg_wdata[2]`` input buffer in clusters 00
+and 02, the four qualifiers of the filter's compare in cluster 07, and four
+``HB1xp67`` hold pads on port-input registers in clusters 02 and 03. The
+flop joins ``clknet_leaf_117_clk``, the nearest ungated leaf of the
+spare-cell report, as the rule of section 12.5 asks. 688 spares stay free
+and 23 clusters whole. The adding of one sink and the rerouting of 41 nets
+delayed the clock of the register port's address registers by up to
+0.25 ps, which the FF hold margin of 2.0 (+0.04 ps over the goal) could not
+absorb, so a fix near a port-input register should expect to pad it.
