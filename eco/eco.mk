@@ -125,7 +125,7 @@ ECO_USED   = SPARES_USED=$(ECO_DIR)/spares_used.txt
 ECO_MAKE   = $(ECO_USED) $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FINAL) \
              $(foreach kind,odb def v spef gds,-o $(ECO_FINAL)/6_final.$(kind))
 
-.PHONY: eco_final eco_floorplan eco_checks eco_views eco_check_views eco_equiv eco_function \
+.PHONY: eco_paths eco_final eco_floorplan eco_checks eco_views eco_check_views eco_equiv eco_function \
         eco_scan_shift eco_reset_x eco_netlist_latency eco_pictures
 
 eco_final: eco
@@ -184,3 +184,17 @@ eco_pictures: eco_final
 	    PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_HIGHLIGHT="$$(cut -f1 $(ECO_DIR)/spares_used.txt | tr '\n' ' ')" \
 	    PICTURE_NETS="$$(tr '\n' ' ' < $(ECO_DIR)/touched_nets.txt)" \
 	    openroad -exit -no_splash flow/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Touched paths before and after
+# -----------------------------------------------------------------------------
+# Worst setup at SS and hold at FF, TT and SS through every touched net and
+# on the bit's clock leaf, on release 2.0 and on the ECO layout.
+ECO_PATHS = env TOUCHED_NETS=$(ECO_DIR)/touched_nets.txt REPORT_LEAF=clknet_leaf_117_clk FLOW_DIR=$(ECO_DIR)
+
+eco_paths: $(ECO_DIR)/7_final.spef $(FLOW_DIR)/6_final.spef
+	$(call eco_run,paths_release,$(ECO_PATHS) REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef \
+	    REPORT_OUT=$(ECO_DIR)/reports/paths_release.rpt $(LAYOUT) eco/paths.tcl)
+	$(call eco_run,paths_eco,$(ECO_PATHS) REPORT_DB=$(ECO_DIR)/7_final.odb REPORT_SPEF=$(ECO_DIR)/7_final.spef \
+	    REPORT_OUT=$(ECO_DIR)/reports/paths_eco.rpt $(LAYOUT) eco/paths.tcl)
+	@paste -d'|' $(ECO_DIR)/reports/paths_release.rpt $(ECO_DIR)/reports/paths_eco.rpt | tee $(ECO_DIR)/reports/paths.rpt

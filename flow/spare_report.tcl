@@ -57,20 +57,34 @@ proc nearest_unit {x y} {
 set clusters [spare_cells $block]
 if {![dict size $clusters]} { error "spare_report: no spare cells in $flow_dir/6_final.def" }
 
+# A metal-only ECO lists the spares that it wired, with their function.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)]} {
+    set listing [open $::env(SPARES_USED)]
+    foreach line [split [read $listing] "\n"] {
+        if {$line ne ""} { dict set used [lindex [split $line "\t"] 0] [lindex [split $line "\t"] 2] }
+    }
+    close $listing
+}
+
 set report [open $::env(SPARE_REPORT) w]
 puts $report "# Spare cells of brickwork_l1d, written by flow/spare_report.tcl from $flow_dir/6_final.def"
 puts $report "# Locations are the lower-left corners in um. Gates and ties are dont_touch in the database."
 puts $report "# The nearest unit is that of the nearest register, since the flat netlist names no gate by unit."
-puts $report [format "%-26s %-22s %9s %9s  %-18s %8s" cell master x_um y_um nearest_unit unit_um]
+puts $report [format "%-26s %-22s %9s %9s  %-18s %8s  %s" cell master x_um y_um nearest_unit unit_um use]
 set by_master [dict create]
+set used_by_cluster [dict create]
 set total 0
 foreach cluster [lsort -integer [dict keys $clusters]] {
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $clusters $cluster]] {
         set master [[$inst getMaster] getName]
         lassign [$inst getLocation] x y
         lassign [nearest_unit $x $y] unit distance
-        puts $report [format "%-26s %-22s %9.3f %9.3f  %-18s %8.1f" \
-            [$inst getName] $master [expr {$x / $dbu}] [expr {$y / $dbu}] $unit [expr {$distance / $dbu}]]
+        set use [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : "free"}]
+        if {$master eq $spare_tie} { set use tie }
+        puts $report [format "%-26s %-22s %9.3f %9.3f  %-18s %8.1f  %s" \
+            [$inst getName] $master [expr {$x / $dbu}] [expr {$y / $dbu}] $unit [expr {$distance / $dbu}] $use]
+        if {$use ni {free tie}} { dict incr used_by_cluster $cluster }
         dict incr by_master $master
         incr total
     }
@@ -144,5 +158,21 @@ dict for {master count} $by_master {
     puts $report [format "%-22s %5d" $master $count]
 }
 puts $report [format "%-22s %5d" total $total]
+
+puts $report ""
+puts $report "# Spares used by a metal-only ECO, by cluster, and those left (ties aside)"
+set used_total 0
+set gates_total 0
+foreach cluster [lsort -integer [dict keys $clusters]] {
+    set gates 0
+    foreach inst [dict get $clusters $cluster] {
+        if {[[$inst getMaster] getName] ne $spare_tie} { incr gates }
+    }
+    set taken [expr {[dict exists $used_by_cluster $cluster] ? [dict get $used_by_cluster $cluster] : 0}]
+    incr used_total $taken
+    incr gates_total $gates
+    puts $report [format "cluster %02d  used %3d  left %3d" $cluster $taken [expr {$gates - $taken}]]
+}
+puts $report [format "all         used %3d  left %3d" $used_total [expr {$gates_total - $used_total}]]
 close $report
 puts "spare_report: $total cells in [dict size $clusters] clusters, written to $::env(SPARE_REPORT)"

@@ -13,11 +13,12 @@ gds   = "build/eco/7_final.gds"
 
 # Release 2.1 changes metal and vias only. The start is release 2.0's final
 # layout as make rebuilds it: the base layers, pins, outline and clock tree
-# are kept, and so are the grid layers, which the ECO's routing never uses.
+# are kept, and so are the grid layers M8 and M9 with the vias to them,
+# which the ECO's routing never reaches.
 [frozen]
 start  = "build/flow/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_02_sdfhx1_l_0"]
 reason = "the notice filter-off bit is a spare flop of cluster 02 that joins clock leaf clknet_leaf_117_clk as its 17th sink"
 
