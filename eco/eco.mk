@@ -178,12 +178,17 @@ eco_function: eco_sources
 # -----------------------------------------------------------------------------
 # Pictures of the ECO layout
 # -----------------------------------------------------------------------------
-# The whole block with the used spares and the ECO's nets highlighted
+# The whole block with the used spares and the ECO's nets highlighted, and
+# cluster 02 beside the register port close up
+ECO_PICTURE = QT_QPA_PLATFORM=offscreen PLACED_DEF=$(ECO_DIR)/7_final.def \
+              PICTURE_HIGHLIGHT="$$(cut -f1 $(ECO_DIR)/spares_used.txt | tr '\n' ' ')" \
+              PICTURE_NETS="$$(tr '\n' ' ' < $(ECO_DIR)/touched_nets.txt)"
+
 eco_pictures: eco_final
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(ECO_DIR)/7_final.def IMAGE=$(ECO_DIR)/$(DESIGN)_eco.png \
-	    PICTURE_LAYERS="M4 M5 M6 M7" PICTURE_HIGHLIGHT="$$(cut -f1 $(ECO_DIR)/spares_used.txt | tr '\n' ' ')" \
-	    PICTURE_NETS="$$(tr '\n' ' ' < $(ECO_DIR)/touched_nets.txt)" \
+	$(ECO_PICTURE) IMAGE=$(ECO_DIR)/$(DESIGN)_eco.png PICTURE_LAYERS="M4 M5 M6 M7" \
 	    openroad -exit -no_splash flow/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1
+	$(ECO_PICTURE) IMAGE=$(ECO_DIR)/$(DESIGN)_eco_port.png PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" \
+	    PICTURE_AREA="90 0 126 22" openroad -exit -no_splash flow/picture.tcl > $(ECO_DIR)/logs/picture_port.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Touched paths before and after

@@ -88,3 +88,35 @@ faults`` passed all six on F10 (349 s).
 
    MISS: spare cluster 05 at (220.2 21.6) holds 0 of 26 spare cells
    check_floorplan: 1 misses in /tmp/fault.def
+
+5 Release 2.1
+=============
+
+The ECO configuration carries the six faults over to the ECO's files: the
+scan chain cut in F11's netlist, the link state without reset and the late
+notice forward on the patched sources, the fast view taken from the slow
+one among 2.1's views, and the turned macro and the removed cluster in
+F11's DEF, whose floorplan check reads the list of used spares. Run W9's
+faults check passed all six (370 s).
+
+The checks that learned of used spares were each seen to fail on a bad
+input, on F11 as built for W9:
+
+=====================================================  ==============================================
+Input                                                  Result
+=====================================================  ==============================================
+floorplan check with an unwired spare                  ``MISS: used spare spare_05_nand2x1_l_0 pin A
+(``spare_05_nand2x1_l_0``) added to the used list      is not driven by logic``, 3 misses
+floorplan check of F11 without the used list           44 misses, among them ``chain 13 reaches
+                                                       spare_02_sdfhx1_l_0 twice or a flop of no
+                                                       chain`` and ``spare spare_07_or2x2_l_1 pin B
+                                                       is not tied in its cluster``
+scan check of F11 without counting the spliced flop    ``scan-shift: FAIL 0 chains broken, lengths
+                                                       913 to 914, 14609 of 14608 flops in chains``
+=====================================================  ==============================================
+
+``eco/connect.tcl`` stops on its own checks of the nets that it finds, and
+was seen to stop on a pattern that matched two registers (a copy of
+``increments_q[26]`` made by repair) before it took the chain pair from the
+netlist. ``eco/splice.py`` and ``eco/final.tcl`` stop on a touched net
+without wiring; no bad input was run through them.

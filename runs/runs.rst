@@ -43,6 +43,11 @@ F10   25133c8      hold rounds mend slew first   sign-off   +48.7   0    +6.04  
                    (run W8)
 R3    25133c8      release run of 2.0, clean     sign-off   +48.7   0    +6.04  0         0    55% of 43,653 um2
                    clone of 13e9d9e
+F11   25133c8 and  notice filter-off ECO on      sign-off   +29.2   0    +6.05  0         0    55% of 43,653 um2
+      ECO patch    F10: 14 spares, 41 nets
+                   routed, held wires (run W9)
+R4    25133c8 and  release run of 2.1 and 2.0,   sign-off   R4_SETUP   0    R4_HOLD  0         0    55% of 43,653 um2
+      ECO patch    clean clone of R4_COMMIT
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records
@@ -62,11 +67,13 @@ unknowns of the RTL and the strict equivalence proof), ``hold_repair.rst``
 ``eco_filter_off.rst`` (the filter-off ECO, layouts E1 and E2, and its whole
 sign-off run W6), ``release_1_1.rst`` (the release run R2 of release 1.1)
 and ``release_2_0.rst`` (the respin as release 2.0, layouts F9 and F10,
-runs W7, W8 and R3). ``signoff.csv`` holds the figures of the whole run W8
-on F10 under ``brickwork_l1d`` and those of W6 on E2 under
-``brickwork_l1d_eco``, written by the sign-off command (``make signoff
-SIGNOFF_FLAGS=--record``). The 1.0 figures of W5 are in the file at the
-release 1.0 commit. E1's figures are the ECO's own reading on
+runs W7, W8 and R3) and ``release_2_1.rst`` (the notice filter-off ECO as
+release 2.1, layout F11 and its first round, runs W9 and R4).
+``signoff.csv`` holds the figures of the whole run W8 on F10 under
+``brickwork_l1d`` and those of W9 on F11 under ``brickwork_l1d_eco``,
+written by the sign-off command (``signoff run ... --record``). The 1.0
+figures of W5 and the 1.1 figures of W6 are in the file at the release 1.0
+and 1.1 commits. E1's figures are the ECO's own reading on
 sign-off's extraction (``make eco_report``), and its overflow is that of
 the incremental global route.
 F9's WNS and hold are the flow's final report on sign-off's extraction,

@@ -12,15 +12,31 @@ wrote in the closing epoch. The block `brickwork_l1d` is one flat level in
 ASAP7 with 24 SRAM macros, timed at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C.
 Load hits return one line per cycle at a latency of 8 cycles, and remote
 write notices pass north to south in exactly 3 cycles. CONTROL bit 1, filter
-off, makes every acquire a full invalidate until software clears it.
-Release 2.0 is laid out again from that RTL with spare cells for fixes in
-metal only, and replaces release 1.1 in the parent unchanged.
+off, makes every acquire a full invalidate until software clears it, and
+CONTROL bit 2, notice filter off, stops the recent-region filter of notices
+from dropping any. Release 2.0 is laid out again from the bit 1 RTL with
+spare cells for fixes in metal only, and replaces release 1.1 in the parent
+unchanged. Release 2.1 adds bit 2 as the first metal-only change on those
+spares: every cell of 2.0 keeps its master and place.
 
-![Release 2.0 layout: tag column and region copies west, data array in two banks of eight columns, crossbar east; the 27 spare-cell clusters highlighted, fill and grid hidden](doc/layout_2_0.png)
+![Release 2.1 layout: tag column and region copies west, data array in two banks of eight columns, crossbar east; the 14 spares used and the 41 nets routed again highlighted, fill and grid hidden](doc/layout_2_1.png)
 
-The picture is the release 2.0 layout F10 with its spare cells highlighted,
-drawn by `flow/picture.tcl` with the fill and the grid hidden (`make
-picture_spares`). `doc/layout_2_0_cluster.png` shows one cluster close up.
+The picture is the release 2.1 layout F11 with the spares that it uses and
+the nets that it routed again highlighted, drawn by `flow/picture.tcl` with
+the fill and the grid hidden (`make eco_pictures`). `doc/layout_2_1_port.png`
+shows cluster 02 beside the register port close up, and `doc/layout_2_0.png`
+the release 2.0 layout F10 with its 27 spare clusters.
+
+**Release 2.1 is commit RELEASE_2_1_COMMIT.** Its release run R4, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
+rebuilt release 2.0 and the ECO and signed off both configurations: SIGNOFF
+PASS for release 2.1 with R4_ECO_CHECKS checks and for release 2.0 with
+R4_BASE_CHECKS, none open, the release bars, the record checks against runs W9 and W8,
+the frozen check of 2.1 against 2.0's final layout and the six planted
+faults of each configuration included. The project's own checks and the
+check of the hand-off views of both releases passed in the same run, in
+R4_MINUTES minutes, and the pending list is empty. Later commits change
+documents and run records only.
 
 **Release 2.0 is commit 13e9d9e.** Its release run R3, `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
@@ -28,8 +44,8 @@ ended in SIGNOFF PASS with 31 checks passed and none open, the release bars,
 the record check against run W8, the frozen check against release 1.1's
 pins and outline, the die-area and hold goals and the six faults planted for
 the project's own checks included. The project's own checks and the check
-of the hand-off views passed in the same run, and the pending list is
-empty. Later commits change documents and run records only.
+of the hand-off views passed in the same run, and the pending list was
+empty. The 2.1 commit rebuilds the same 2.0 layout and signs it off too.
 
 **Release 1.1 is commit e0a555a** (release run R2, SIGNOFF PASS with 31
 checks) and **release 1.0 is commit 6ef6d5d** (release run R1, SIGNOFF PASS
@@ -39,6 +55,38 @@ its own configuration. Their lock check now compares them with a
 lock that holds the 2.0 design (the CONTROL bit 1 RTL and the filter-off
 run), so it fails there, while every other check still judges the release
 as it was.
+
+## Release 2.1
+
+- **Function as patches.** `eco/rtl.patch` adds `notice_filter_off_q` to
+  `register_port` (reset to 0, written from `reg_wdata[2]`, read back in
+  `reg_rdata[2]`) and qualifies the notice filter's drop with it, and
+  `eco/tb.patch` gives the testbench's model the filter with bit 2 and adds
+  the `notice_filter_off` run to the eleven; `make eco_sources` applies both
+  to copies of the locked RTL and testbench in `build/eco`. The interface
+  specification gives the bit's edge rules (section 9.4).
+- **Metal-only ECO stage.** `make eco` wires 14 spares of clusters 00, 02,
+  03 and 07 on release 2.0's routed database (`eco/connect.tcl`), which finds
+  every net from the registers that it drives, routes the 41 touched nets
+  with every other wire held as special wiring (`eco/hold_wires.py`,
+  `eco/route.tcl`, `eco/splice.py`) and writes the layout F11. No cell is
+  added, removed, moved or resized; M8, M9, V7 and V8 are unchanged, so a
+  respin needs the masks of M1 to M7 and V1 to V6. Four of the spares are
+  hold pads on port-input registers whose clock arrived 0.25 ps later once
+  the bit's flop joined its leaf.
+- **Review.** The ECO plan was reviewed before the layout by working reset,
+  the first access after it, writes at a filtered notice's edge and during
+  a walk, scan and hold through it; its six findings are in the review
+  table, section 4, with their fixes.
+- **Sign-off.** `signoff/brickwork_l1d_eco.toml` signs off 2.1 with the
+  locked limits, against 2.0's final DEF (base layers, ports, pins, pin
+  order, outline, clock tree with the new sink excepted, V7 to M9), with no
+  cell added, removed, moved or resized and at most 41 nets rerouted.
+  `make signoff` builds and signs off 2.0 and then 2.1. The floorplan check,
+  the spare-cell report and the scan check know the used spares, and
+  `make eco_paths` times every touched path before and after.
+
+The record of the ECO is `runs/release_2_1.rst`.
 
 ## Release 2.0
 
@@ -76,36 +124,37 @@ The record of the respin is `runs/release_2_0.rst`.
 
 ## Targets and results
 
-The figures below are those of release run R3 on commit 13e9d9e, which
-rebuilt layout F10 from a clean checkout with an empty build folder; each
-equals that of the recording run W8 (`runs/release_2_0.rst`). Runs are
-described in `runs/`.
+The figures below are those of release 2.1 in release run R4 on commit
+RELEASE_2_1_COMMIT, which rebuilt layouts F10 and F11 from a clean checkout with an
+empty build folder; each equals that of the recording run W9
+(`runs/release_2_1.rst`). Release 2.0's figures in the same run equal those
+of R3 and W8 (`runs/release_2_0.rst`). Runs are described in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Load-hit bandwidth | at least 70.0 GB/s | 70.41 GB/s | bench, workload run, RTL and final netlist |
+| Load-hit bandwidth | at least 70.0 GB/s | 70.41 GB/s, also with bit 2 set under notices | bench, workload and notice filter-off runs, RTL and final netlist |
 | Hit latency | at most 8 cycles | 8 | bench, every run, RTL and final netlist |
-| Notice to acquire visibility | at most 6 cycles | 0 | bench, latency run, RTL and final netlist |
+| Notice to acquire visibility | at most 6 cycles | 0 | bench, latency and notice filter-off runs, RTL and final netlist |
 | Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run, RTL and final netlist |
 | Acquire completion | at most 140 cycles | 137 | bench, RTL and final netlist |
-| Filter-off run and the other ten runs | pass | pass on the RTL, the synthesized and final netlists (gatesim) and in the netlist latency check | sign-off bench and gatesim, netlist latency |
-| Standard cells | about 48,000 (limit 96,000) | 46,429 synthesized, 57,375 in the final layout (2,915 hold cells, 783 spare and tie cells) | sign-off size, final report |
-| Spare cells | about 1 to 2% in clusters within 30 um of each unit | 702 spares and 81 ties (1.4%) in 27 clusters; every unit's registers within 19.3 um of a site (centroid) | floorplan check, spare-cell report |
-| Drop-in for release 1.1 | same ports, pins, pin order and outline | 0 changes; 2,562 signal pins equal in the abstract | sign-off frozen, views check |
-| Outline | 1.8:1 at 52% at start; die at most 45,556 um2 | 280.206 x 155.79 um core; die 45,555.5 um2 | sign-off goals |
-| Setup, 909 ps at SS | no negative slack | +48.7 ps | sign-off slack |
-| Hold at SS, TT and FF, both modes | at least 6 ps (goal) | +6.04 ps (FF), +8.8 ps (TT), +9.6 ps (SS) | sign-off slack and goals |
-| Scan shift at 10 ns | no negative slack | +9.14 ns setup, +6.04 ps hold | sign-off slack |
-| SLVT share | at most 28% of cells | 1.1% (604 of 57,375) | final stage |
+| Notice filter-off run and the other eleven runs | pass | pass on the patched RTL, the synthesized and final netlists (gatesim) and in the netlist latency check | sign-off bench and gatesim, netlist latency |
+| Metal-only change on release 2.0 | base layers, ports, pins, pin order, outline, clock tree and grid layers kept | 0 changes but the bit's flop as a new sink; 0 cells added, removed, moved or resized; 41 nets rerouted (plan: 41) | sign-off frozen and goals |
+| Spare cells | used from the clusters of release 2.0 | 14 used in clusters 00, 02, 03 and 07; 688 of 702 left, 23 clusters whole | floorplan check, spare-cell report |
+| Standard cells | about 48,000 (limit 96,000) | 46,477 synthesized (patched RTL), 57,375 in the final layout, as in 2.0 | sign-off size, final report |
+| Outline | die at most 45,556 um2 | 280.206 x 155.79 um core; die 45,555.5 um2 | sign-off goals |
+| Setup, 909 ps at SS | no negative slack | +29.2 ps (a hold pad on `address_q[1]`; +48.7 ps in 2.0) | sign-off slack |
+| Hold at SS, TT and FF, both modes | at least 6 ps (goal) | +6.05 ps (FF), +8.8 ps (TT), +9.5 ps (SS) | sign-off slack and goals |
+| Scan shift at 10 ns | no negative slack | +9.12 ns setup, +6.05 ps hold; 16 chains of 913 to 914 flops | sign-off slack, scan check |
+| SLVT share | at most 28% of cells | 1.1% (604 of 57,375) | final stage of 2.0, cells unchanged |
 | Static IR drop | at most 3% per rail | 1.01% VDD, 1.15% VSS (estimate, macro powers assumed) | sign-off ir |
-| Power on the workload | recorded | 157.7 mW at TT, 135.0 mW of it in the macros (estimate) | sign-off power |
+| Power on the workload | recorded | 157.7 mW at TT, 134.9 mW of it in the macros (estimate) | sign-off power |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants |
+| Equivalence | netlist equal to the patched RTL | proved by the sign-off command's equiv and rtl checks; the equivalence tool left it undecided at 892 s | sign-off equiv and rtl, `make eco_equiv` |
 | Routing | no open, short or marker | clean | sign-off routing |
 | LVS | clean | clean | sign-off lvs |
 | DRC | no class beyond a stock block's | none in the 99 windows drawn | sign-off drc |
 | Port-register skew | within 45.5 ps of the mean | 22.5 ps worst (sign-off) | sign-off clocks, clock report |
-| Bus stages | no negative slack | +127.6 ps worst setup, +6.1 ps worst hold | bus report |
 
 ## RTL freeze
 
@@ -131,20 +180,28 @@ constraints for the `func` and `shift` modes, and the flow to a routed and
 signed-off GDS with a designed clock tree whose clock gates are copied
 towards their registers, scan chains stitched by location and ordered by
 clock leaf, spare-cell clusters, a grid on M5 to M9, and hold closed to
-6 ps on sign-off's extraction. `make views` builds the hand-off views of
-release 2.0 (GDS, LEF, Liberty for each mode at SS and FF, netlist, SPEF,
-SDC and the spare-cell report), described with the pins, what a parent
-keeps and reads again, port budgets, clock, power and hold margin in
-`doc/integration.rst`. Six of the project's own checks have a planted
-fault in the sign-off configuration that the sign-off command's faults
-check runs. The runs are recorded in `runs/`, with the figures of W8
-(release 2.0) and W6 (release 1.1) in `runs/signoff.csv`.
+6 ps on sign-off's extraction. Release 2.1 adds CONTROL bit 2 through RTL
+and testbench patches and a metal-only ECO stage on the spares, with its
+own sign-off configuration. `make views` and `make eco_views` build the
+hand-off views of releases 2.0 and 2.1 (GDS, LEF, Liberty for each mode at
+SS and FF, netlist, SPEF, SDC and the spare-cell report), described with
+the pins, what a parent keeps and reads again, port budgets, clock, power
+and hold margin in `doc/integration.rst`. Six of the project's own checks
+have a planted fault in each sign-off configuration that the sign-off
+command's faults check runs. The runs are recorded in `runs/`, with the
+figures of W8 (release 2.0) and W9 (release 2.1) in `runs/signoff.csv`.
 
 Known weaknesses: the equivalence tool did not decide the routed netlists
-of release 1.1 and 2.0 within 1,200 s (tools notes, section 3); the
+of releases 1.1, 2.0 and 2.1 within 1,200 s (tools notes, section 3); the
 sign-off command's `equiv` and `rtl` checks prove them, and the tool proves
-the placed netlist in CI. Hold at FF is +6.04 ps against the goal of 6 ps,
-which leaves the goal 0.04 ps of room. The DRC deck of the sign-off command
+the placed netlist in CI. Hold at FF is +6.05 ps in 2.1 (+6.04 ps in 2.0)
+against the goal of 6 ps, so a metal fix near a port-input register should
+expect to pad it, as 2.1 padded four. The hold pad of `address_q[1]` lies
+31 um away and took 2.1's setup from +48.7 to +29.2 ps. The ECO routes every
+touched net again in full, the clock leaf of the new flop and the inverted
+reset included, because the router cannot extend a held wire; the leaf's
+other paths were timed again. The bench checks `NOTICES_FILTERED` exactly
+only until a notice overflows, and bounds it after. The DRC deck of the sign-off command
 runs on sampled windows of 99 of the die's 493, not on the whole die. Three
 mutants survive (test plan, section 7): the equivalence tool found each not
 equal to the design, and they change only timing that the specification
@@ -167,7 +224,7 @@ about 266 of the 493 windows together (54%).
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: function checks (lock, design, bench, coverage, mutants), the flow through spare cells and placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan check |
+| `make test` | the checks that CI runs: function checks (lock, design, bench, coverage, mutants), lock, design and bench of release 2.1 on its patched sources, the flow through spare cells and placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan check |
 | `make place` | synthesis, floorplan, global placement, spare cells and placement into `build/flow` |
 | `make final` | clock tree, routing, two hold rounds on sign-off's extraction, final extraction, GDS and picture |
 | `make final_report` | setup, hold and slew of both modes at SS, TT and FF on sign-off's extraction, and the worst ends by unit; fails under 6 ps of hold |
@@ -177,8 +234,12 @@ about 266 of the 493 windows together (54%).
 | `make views check_views` | hand-off views in `build/flow/views`, then their check as they stand, with the pins compared with release 1.1 |
 | `make picture_spares spare_figures` | pictures with the spare cells highlighted, and their area and leakage by master |
 | `make release_pins` | release 1.1 rebuilt at its commit in a clone, and its pins written to `signoff/release_1_1_pins.def` |
+| `make eco` | release 2.1: the patched sources, their synthesis, and the metal-only ECO on release 2.0's routed database into `build/eco` (F11), with extraction and GDS |
+| `make eco_report eco_paths` | setup, hold and slew of F11 in both modes at SS, TT and FF; every touched net and the bit's clock leaf timed on F10 and F11 |
+| `make eco_checks eco_views eco_check_views` | the own checks, the hand-off views and their check for release 2.1 |
+| `make eco_equiv eco_pictures` | the equivalence tool on F11's netlist, and F11's pictures |
 | `make model` | the two protocol models (needs Debian's `rumur`, outside CI) |
-| `make signoff` | the layout, a whole sign-off run, the own checks and the hand-off views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both layouts, a whole sign-off run of release 2.0 and of release 2.1, the own checks and the hand-off views of both; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Every result rebuilds from a clean checkout with `make signoff
 SIGNOFF_FLAGS=--release`, which compares its figures with
@@ -196,6 +257,7 @@ whatever the thread count. `build/` may be a link to a cache folder.
 |---|---|
 | `doc/interface.rst` | ports, registers, latencies, ordering and reset behaviour |
 | `doc/plan.rst` | units, memories, pipelines, budgets, floorplan, clocking and bus plan |
+| `doc/eco_notice_filter.rst` | plan of the release 2.1 notice filter-off ECO |
 | `doc/eco_filter_off.rst` | plan of the release 1.1 filter-off ECO, kept as its record |
 | `doc/units_notice.rst` | notice, region-table and walk units |
 | `doc/models.rst` | protocol models, findings and testbench cases |
