@@ -58,9 +58,9 @@ Spare                      Function                                             
 ``OA21x2`` (read)          (``QN`` | *sel*) & *take*                             *take* on the read-data
                                                                                  multiplexer's AO32 for bit 2
 ``HB1xp67`` (port)         ``reg_wdata[2]`` input buffer                         none
-``NOR2x1`` x3 (filter)     ~\ ``QN``\ (*v*\ :sub:`e`) & ~bit, entries 0 to 2       *v*\ :sub:`e` on the entry's
+``NOR2x1`` x3 (filter)     ~\ ``QN``\ (*v*\ :sub:`e`) & ~bit, entries 0 to 2     *v*\ :sub:`e` on the entry's
                                                                                  compare gate (AO33 A1, B1)
-``OR2x2`` (filter)         ``QN``\ (*v*\ :sub:`3`) | bit, entry 3                  ~\ *v*\ :sub:`3` on the entry's
+``OR2x2`` (filter)         ``QN``\ (*v*\ :sub:`3`) | bit, entry 3                ~\ *v*\ :sub:`3` on the entry's
                                                                                  compare gate (AO221 C)
 =========================  ====================================================  ================================
 
@@ -151,7 +151,7 @@ four valid bits' ``QN``                           32.6    35.7    new load each,
 three valid inverters                             62.7    10.0    compare loads removed
 four padded registers' data nets                  123.7   197.2   pad inserted
 seven tie nets of clusters 00, 02, 03 and 07      49.6    43.4    loads removed
-total                                             460.9   1,083.0
+total                                             460.9   1,083
 ================================================  ======  ======  ===========================
 
 The new nets are routed on M2 to M7 as the rest of the block, clocks on M4

@@ -105,14 +105,14 @@ input, on F11 as built for W9:
 =====================================================  ==============================================
 Input                                                  Result
 =====================================================  ==============================================
-floorplan check with an unwired spare                  ``MISS: used spare spare_05_nand2x1_l_0 pin A
-(``spare_05_nand2x1_l_0``) added to the used list      is not driven by logic``, 3 misses
-floorplan check of F11 without the used list           44 misses, among them ``chain 13 reaches
+floorplan check with an unwired spare                  "used spare spare_05_nand2x1_l_0 pin A is not
+(spare_05_nand2x1_l_0) added to the used list          driven by logic", 3 misses
+floorplan check of F11 without the used list           44 misses, among them "chain 13 reaches
                                                        spare_02_sdfhx1_l_0 twice or a flop of no
-                                                       chain`` and ``spare spare_07_or2x2_l_1 pin B
-                                                       is not tied in its cluster``
-scan check of F11 without counting the spliced flop    ``scan-shift: FAIL 0 chains broken, lengths
-                                                       913 to 914, 14609 of 14608 flops in chains``
+                                                       chain" and "spare spare_07_or2x2_l_1 pin B is
+                                                       not tied in its cluster"
+scan check of F11 without counting the spliced flop    "scan-shift: FAIL 0 chains broken, lengths 913
+                                                       to 914, 14609 of 14608 flops in chains"
 =====================================================  ==============================================
 
 ``eco/connect.tcl`` stops on its own checks of the nets that it finds, and

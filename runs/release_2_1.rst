@@ -179,7 +179,32 @@ netlist (1,644). The result is recorded as it stands. The sign-off
 command's ``equiv`` and ``rtl`` checks, which prove the same netlist
 against the patched RTL's synthesis and the RTL, pass in W9.
 
-7 Not checked
+7 Release run R4
+================
+
+Release run R4 ran ``make signoff SIGNOFF_FLAGS=--release JOBS=8 THREADS=8``
+in a fresh clone of commit c2b33c1 beside the project folder, with an empty
+build folder. It rebuilt layout F10 and then F11 and signed off both
+configurations, and the project's own checks and the views checks of both
+releases passed, in 92.7 minutes.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS brickwork_l1d: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS brickwork_l1d_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   netlist-latency: PASS 12 runs on build/eco/7_final.v; hit 8, visible 0, forward 3, acquire 137, load_hit_gbps 70.41
+   check_views: PASS
+
+Its F10 and F11 DEFs equal those of R3 and W9 apart from the header, and
+every figure equals W8's and W9's. A first attempt, started in a clone
+under the cache folder, reached the release 2.0 sign-off, whose lock check
+could not find the lock beside that clone and read not applicable (30
+checks). It was stopped, and R4 was started from a clone beside the
+project folder, where the lock check passed.
+
+8 Not checked
 =============
 
 * The DRC deck ran on 99 windows of 493 that the sign-off command drew, as

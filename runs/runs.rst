@@ -46,8 +46,8 @@ R3    25133c8      release run of 2.0, clean     sign-off   +48.7   0    +6.04  
 F11   25133c8 and  notice filter-off ECO on      sign-off   +29.2   0    +6.05  0         0    55% of 43,653 um2
       ECO patch    F10: 14 spares, 41 nets
                    routed, held wires (run W9)
-R4    25133c8 and  release run of 2.1 and 2.0,   sign-off   R4_SETUP   0    R4_HOLD  0         0    55% of 43,653 um2
-      ECO patch    clean clone of R4_COMMIT
+R4    25133c8 and  release run of 2.1 and 2.0,   sign-off   +29.2   0    +6.05  0         0    55% of 43,653 um2
+      ECO patch    clean clone of c2b33c1
 ====  ===========  ============================  =========  ======  ===  =====  ========  ===  =====================
 
 2 Records

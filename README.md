@@ -27,15 +27,15 @@ the fill and the grid hidden (`make eco_pictures`). `doc/layout_2_1_port.png`
 shows cluster 02 beside the register port close up, and `doc/layout_2_0.png`
 the release 2.0 layout F10 with its 27 spare clusters.
 
-**Release 2.1 is commit RELEASE_2_1_COMMIT.** Its release run R4, `make signoff
+**Release 2.1 is commit c2b33c1.** Its release run R4, `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
 rebuilt release 2.0 and the ECO and signed off both configurations: SIGNOFF
-PASS for release 2.1 with R4_ECO_CHECKS checks and for release 2.0 with
-R4_BASE_CHECKS, none open, the release bars, the record checks against runs W9 and W8,
+PASS for release 2.1 with 31 checks and for release 2.0 with
+31, none open, the release bars, the record checks against runs W9 and W8,
 the frozen check of 2.1 against 2.0's final layout and the six planted
 faults of each configuration included. The project's own checks and the
 check of the hand-off views of both releases passed in the same run, in
-R4_MINUTES minutes, and the pending list is empty. Later commits change
+92.7 minutes, and the pending list is empty. Later commits change
 documents and run records only.
 
 **Release 2.0 is commit 13e9d9e.** Its release run R3, `make signoff
@@ -125,7 +125,7 @@ The record of the respin is `runs/release_2_0.rst`.
 ## Targets and results
 
 The figures below are those of release 2.1 in release run R4 on commit
-RELEASE_2_1_COMMIT, which rebuilt layouts F10 and F11 from a clean checkout with an
+c2b33c1, which rebuilt layouts F10 and F11 from a clean checkout with an
 empty build folder; each equals that of the recording run W9
 (`runs/release_2_1.rst`). Release 2.0's figures in the same run equal those
 of R3 and W8 (`runs/release_2_0.rst`). Runs are described in `runs/`.
