@@ -13,7 +13,7 @@ FUNC_SDC    = constraints/func.sdc
 SDC_FILES   = $(wildcard constraints/*.sdc)
 
 LAYOUT_COMMON     = flow/settings.tcl flow/setup.tcl $(SDC_FILES)
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl signoff/release_1_1_pins.def
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl signoff/release_2_1_pins.def
 PLACE_SCRIPTS     = flow/place.tcl flow/scan.tcl
 
 export FLOW_DIR
@@ -226,7 +226,7 @@ spare_figures:
 # Pins against the abstract and the released layout, arcs on every port in
 # use, fast below slow. The check reads the views as they stand, so that a
 # damaged view is not rebuilt.
-RELEASED_PINS ?= signoff/release_1_1_pins.def
+RELEASED_PINS ?= signoff/release_2_1_pins.def
 
 check_views:
 	@test -s $(VIEWS_DIR)/$(DESIGN).lef || { echo "check_views: FAIL no views in $(VIEWS_DIR)"; exit 1; }

@@ -2,8 +2,8 @@
 # pins.tcl
 # Signal pins as the released layout holds them
 # -----------------------------------------------------------------------------
-# Release 2.0 replaces release 1.1 in the parent unchanged, so every signal
-# pin takes the layer and shape that it has in the 1.1 layout. The supply
+# Release 3.0 replaces release 2.1 in the parent unchanged, so every signal
+# pin takes the layer and shape that it has in the 2.1 layout. The supply
 # pins come from the grid, as in that layout.
 
 set tech [ord::get_db_tech]

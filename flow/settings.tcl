@@ -89,9 +89,9 @@ set macro_halo       1.0
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-# Every signal pin is placed as in the release 1.1 layout. The check holds
+# Every signal pin is placed as in the release 2.1 layout. The check holds
 # each edge to its layers.
-set released_pins         signoff/release_1_1_pins.def
+set released_pins         signoff/release_2_1_pins.def
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5 M7}
 

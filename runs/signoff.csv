@@ -16,20 +16,3 @@ brickwork_l1d,setup_slack_ns,0.048658
 brickwork_l1d,synth_cells,46429
 brickwork_l1d,timed_endpoints,64410
 brickwork_l1d,wire_length_um,711757
-brickwork_l1d_eco,bench_acquire_cycles,137
-brickwork_l1d_eco,bench_hit_latency_cycles,8
-brickwork_l1d_eco,bench_load_hit_gbps,70.41
-brickwork_l1d_eco,bench_notice_forward_cycles,3
-brickwork_l1d_eco,bench_notice_visible_cycles,0
-brickwork_l1d_eco,cell_area_um2,9665.3
-brickwork_l1d_eco,core_area_um2,43653.3
-brickwork_l1d_eco,die_area_um2,45555.5
-brickwork_l1d_eco,excepted_endpoints,16
-brickwork_l1d_eco,exceptions,3
-brickwork_l1d_eco,hold_slack_ns,0.006046
-brickwork_l1d_eco,period_ns,0.909
-brickwork_l1d_eco,power_mw,157.697
-brickwork_l1d_eco,setup_slack_ns,0.029159
-brickwork_l1d_eco,synth_cells,46477
-brickwork_l1d_eco,timed_endpoints,64414
-brickwork_l1d_eco,wire_length_um,712379

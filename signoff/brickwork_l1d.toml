@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # brickwork_l1d.toml
-# Sign-off configuration of the flat block
+# Sign-off of the flat block at 1.1 GHz
 # -----------------------------------------------------------------------------
 include = "signoff/brickwork_l1d.limits.toml"
 design  = "design.json"
@@ -11,12 +11,12 @@ synth = "build/flow/1_synth.v"
 def   = "build/flow/6_final.def"
 gds   = "build/flow/6_final.gds"
 
-# Release 2.0 is a drop-in for release 1.1: a parent keeps its outline,
-# ports and pins. The start holds only those, taken from the 1.1 layout.
+# Release 3.0 is a drop-in for release 2.1: a parent keeps its outline,
+# ports and pins. The start holds only those, taken from the 2.1 layout.
 [frozen]
-start  = "signoff/release_1_1_pins.def"
+start  = "signoff/release_2_1_pins.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is laid out again from its own RTL, with spare cells, and replaces release 1.1 in the parent unchanged"
+reason = "release 3.0 is laid out again from the RTL with release 2.1's function, and replaces release 2.1 in the parent unchanged"
 
 # Hold margin left to the parent, whose flat timing reads hold inside the
 # block 4 to 6 ps worse than the block alone
@@ -28,6 +28,7 @@ min    = 0.006
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { clock_period_ps = "909" }
 
 [[mode]]
 name = "shift"
@@ -95,14 +96,14 @@ load_ff   = 5
 what   = "unread_input"
 names  = [
     "req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]",
-    "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+    "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
     "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
     "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
     "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
     "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
     "reg_wdata[31]",
 ]
-reason = "a request is a whole line, so the byte offset req_addr[5:0] is ignored, and the only writable register bits are CONTROL bits 0 and 1, so reg_wdata[31:2] is never stored"
+reason = "a request is a whole line, so the byte offset req_addr[5:0] is ignored, and the only writable register bits are CONTROL bits 0 to 2, so reg_wdata[31:3] is never stored"
 
 # Faults planted in a copy, each caught by one of the project's own checks
 [[fault]]

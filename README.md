@@ -27,100 +27,26 @@ the fill and the grid hidden (`make eco_pictures`). `doc/layout_2_1_port.png`
 shows cluster 02 beside the register port close up, and `doc/layout_2_0.png`
 the release 2.0 layout F10 with its 27 spare clusters.
 
-**Release 2.1 is commit c2b33c1.** Its release run R4, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
-rebuilt release 2.0 and the ECO and signed off both configurations: SIGNOFF
-PASS for release 2.1 with 31 checks and for release 2.0 with
-31, none open, the release bars, the record checks against runs W9 and W8,
-the frozen check of 2.1 against 2.0's final layout and the six planted
-faults of each configuration included. The project's own checks and the
-check of the hand-off views of both releases passed in the same run, in
-92.7 minutes, and the pending list is empty. Later commits change
-documents and run records only.
+Release 3.0, the 1.2 GHz grade of the same block, is in work on this
+branch: the sources hold release 2.1's function (CONTROL bits 0 to 2) in the
+RTL and its twelve testbench runs, and the block is to be signed off at
+833 ps and at 909 ps on one layout. Until that layout is signed off, the
+figures below are those of release 2.1.
 
-**Release 2.0 is commit 13e9d9e.** Its release run R3, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
-ended in SIGNOFF PASS with 31 checks passed and none open, the release bars,
-the record check against run W8, the frozen check against release 1.1's
-pins and outline, the die-area and hold goals and the six faults planted for
-the project's own checks included. The project's own checks and the check
-of the hand-off views passed in the same run, and the pending list was
-empty. The 2.1 commit rebuilds the same 2.0 layout and signs it off too.
+## Earlier releases
 
-**Release 1.1 is commit e0a555a** (release run R2, SIGNOFF PASS with 31
-checks) and **release 1.0 is commit 6ef6d5d** (release run R1, SIGNOFF PASS
-with 30 checks). Each rebuilds from a clone checked out at its commit with
-`make signoff SIGNOFF_FLAGS=--release`, which signs off that release with
-its own configuration. Their lock check now compares them with a
-lock that holds the 2.0 design (the CONTROL bit 1 RTL and the filter-off
-run), so it fails there, while every other check still judges the release
-as it was.
+Each release rebuilds from a clone checked out at its commit with `make
+signoff SIGNOFF_FLAGS=--release`, which signs it off with its own
+configurations. Their lock check now compares them with a lock that holds
+both grades' limits and release 2.1's testbench, so it fails there, while
+every other check still judges the release as it was.
 
-## Release 2.1
-
-- **Function as patches.** `eco/rtl.patch` adds `notice_filter_off_q` to
-  `register_port` (reset to 0, written from `reg_wdata[2]`, read back in
-  `reg_rdata[2]`) and qualifies the notice filter's drop with it, and
-  `eco/tb.patch` gives the testbench's model the filter with bit 2 and adds
-  the `notice_filter_off` run to the eleven; `make eco_sources` applies both
-  to copies of the locked RTL and testbench in `build/eco`. The interface
-  specification gives the bit's edge rules (section 9.4).
-- **Metal-only ECO stage.** `make eco` wires 14 spares of clusters 00, 02,
-  03 and 07 on release 2.0's routed database (`eco/connect.tcl`), which finds
-  every net from the registers that it drives, routes the 41 touched nets
-  with every other wire held as special wiring (`eco/hold_wires.py`,
-  `eco/route.tcl`, `eco/splice.py`) and writes the layout F11. No cell is
-  added, removed, moved or resized; M8, M9, V7 and V8 are unchanged, so a
-  respin needs the masks of M1 to M7 and V1 to V6. Four of the spares are
-  hold pads on port-input registers whose clock arrived 0.25 ps later once
-  the bit's flop joined its leaf.
-- **Review.** The ECO plan was reviewed before the layout by working reset,
-  the first access after it, writes at a filtered notice's edge and during
-  a walk, scan and hold through it; its six findings are in the review
-  table, section 4, with their fixes.
-- **Sign-off.** `signoff/brickwork_l1d_eco.toml` signs off 2.1 with the
-  locked limits, against 2.0's final DEF (base layers, ports, pins, pin
-  order, outline, clock tree with the new sink excepted, V7 to M9), with no
-  cell added, removed, moved or resized and at most 41 nets rerouted.
-  `make signoff` builds and signs off 2.0 and then 2.1. The floorplan check,
-  the spare-cell report and the scan check know the used spares, and
-  `make eco_paths` times every touched path before and after.
-
-The record of the ECO is `runs/release_2_1.rst`.
-
-## Release 2.0
-
-- **Function in the RTL.** The locked RTL, testbench and `design.json` hold
-  release 1.1's function: `register_port` with CONTROL bit 1, and the
-  filter-off run among the 11 runs. Synthesis, placement, scan and the clock
-  tree see the bit's flop like every other register, and the chains hold
-  913 flops each. The ECO patches and scripts of 1.1 stay at its commit.
-- **Spare cells.** 27 clusters of 26 spare cells (inverters, buffers, delay
-  cells, NAND2, NOR2, AND2, OR2, AO21, OA21, AO22, XOR2 and two scan flops,
-  one AND2 and one AO21 in SLVT) and 3 tie cells each, 783 cells or 1.4% of
-  the block, on a 7 by 4 grid moved off the macros, so that every unit has
-  a cluster within 30 um (design plan, section 12). They are created after
-  global placement, tied low through tie cells, with outputs open, gates
-  dont_touch, and flops free for the tree builder and on no chain. The
-  spare-cell report is a hand-off view, and the floorplan check counts the
-  spares by cluster and fails on a layout with one cluster removed (a fault
-  of the sign-off configuration). A review of the plan worked three fixes
-  through it and found nine faults (review table, section 3).
-- **Hold in the flow.** The flow's hold rounds read parasitics extracted as
-  sign-off extracts them and close hold to 6 ps at SS, TT and FF in both
-  modes with the missed-only repair, mending slew first. No separate padding
-  stage remains.
-- **Drop-in.** Every signal pin is placed from `signoff/release_1_1_pins.def`,
-  which `make release_pins` writes from the release 1.1 layout rebuilt at
-  its commit. The sign-off configuration's frozen table keeps ports, pins,
-  pin order and outline against it, and the views check compares the 2.0
-  abstract's pins with it. `doc/integration.rst` says what a parent keeps
-  and what it must read again.
-- **Stamps.** A stage reruns when the content of its inputs changes, not the
-  thread count (F10 is the same at four and eight threads), and two makes on
-  one build no longer share a stamp file.
-
-The record of the respin is `runs/release_2_0.rst`.
+| Release | Commit | Release run | Content |
+|---|---|---|---|
+| 2.1 | c2b33c1 | R4, SIGNOFF PASS with 31 checks for 2.1 and for 2.0 | CONTROL bit 2 as a metal-only ECO on 2.0's spares (`runs/release_2_1.rst`) |
+| 2.0 | 13e9d9e | R3, SIGNOFF PASS with 31 checks | respin with CONTROL bit 1 in the RTL and spare cells (`runs/release_2_0.rst`) |
+| 1.1 | e0a555a | R2, SIGNOFF PASS with 31 checks | CONTROL bit 1 as a functional ECO (`runs/release_1_1.rst`) |
+| 1.0 | 6ef6d5d | R1, SIGNOFF PASS with 30 checks | first release (`runs/release_1_0.rst`) |
 
 ## Targets and results
 
@@ -224,7 +150,7 @@ about 266 of the 493 windows together (54%).
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: function checks (lock, design, bench, coverage, mutants), lock, design and bench of release 2.1 on its patched sources, the flow through spare cells and placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan check |
+| `make test` | the checks that CI runs: function checks at 1.1 GHz (lock, design, bench, coverage, mutants), lock, design and bench at 1.2 GHz, the flow through spare cells and placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan check |
 | `make place` | synthesis, floorplan, global placement, spare cells and placement into `build/flow` |
 | `make final` | clock tree, routing, two hold rounds on sign-off's extraction, final extraction, GDS and picture |
 | `make final_report` | setup, hold and slew of both modes at SS, TT and FF on sign-off's extraction, and the worst ends by unit; fails under 6 ps of hold |
@@ -233,13 +159,9 @@ about 266 of the 493 windows together (54%).
 | `make scan-shift reset-x netlist-latency` | scan shift through every chain, four-state reset and the testbench runs with their bounds on the final netlist |
 | `make views check_views` | hand-off views in `build/flow/views`, then their check as they stand, with the pins compared with release 1.1 |
 | `make picture_spares spare_figures` | pictures with the spare cells highlighted, and their area and leakage by master |
-| `make release_pins` | release 1.1 rebuilt at its commit in a clone, and its pins written to `signoff/release_1_1_pins.def` |
-| `make eco` | release 2.1: the patched sources, their synthesis, and the metal-only ECO on release 2.0's routed database into `build/eco` (F11), with extraction and GDS |
-| `make eco_report eco_paths` | setup, hold and slew of F11 in both modes at SS, TT and FF; every touched net and the bit's clock leaf timed on F10 and F11 |
-| `make eco_checks eco_views eco_check_views` | the own checks, the hand-off views and their check for release 2.1 |
-| `make eco_equiv eco_pictures` | the equivalence tool on F11's netlist, and F11's pictures |
+| `make release_pins` | release 2.1 rebuilt at its commit in a clone, and its pins written to `signoff/release_2_1_pins.def` |
 | `make model` | the two protocol models (needs Debian's `rumur`, outside CI) |
-| `make signoff` | both layouts, a whole sign-off run of release 2.0 and of release 2.1, the own checks and the hand-off views of both; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the layout, a whole sign-off run at 1.2 GHz and at 1.1 GHz, the own checks and the hand-off views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 Every result rebuilds from a clean checkout with `make signoff
 SIGNOFF_FLAGS=--release`, which compares its figures with
@@ -257,7 +179,7 @@ whatever the thread count. `build/` may be a link to a cache folder.
 |---|---|
 | `doc/interface.rst` | ports, registers, latencies, ordering and reset behaviour |
 | `doc/plan.rst` | units, memories, pipelines, budgets, floorplan, clocking and bus plan |
-| `doc/eco_notice_filter.rst` | plan of the release 2.1 notice filter-off ECO |
+| `doc/eco_notice_filter.rst` | plan of the release 2.1 notice filter-off ECO, kept as its record |
 | `doc/eco_filter_off.rst` | plan of the release 1.1 filter-off ECO, kept as its record |
 | `doc/units_notice.rst` | notice, region-table and walk units |
 | `doc/models.rst` | protocol models, findings and testbench cases |
