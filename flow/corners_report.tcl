@@ -7,9 +7,6 @@ set ::clock_tree_built 1
 set database $::env(REPORT_DB)
 source flow/corners.tcl
 
-# The flow closes hold to this margin at every corner of both modes.
-set hold_margin 6
-
 set name $::env(REPORT_NAME)
 set out [open $reports/slack_$name.rpt w]
 puts $out [format "%-6s %-8s %10s %10s" mode corner setup_ps hold_ps]

@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final final_report check_final picture_spares spare_figures views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
+.PHONY: synth floorplan place cts route final final_report timing_classes check_final picture_spares spare_figures views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -33,11 +33,16 @@ final:     $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.
 # The words are settings that change a stage's result. The thread count is
 # not one of them: results were the same at 3, 4 and 8 threads. Each make
 # writes its own temporary file, so two makes on one build never share one.
+# A SPEF is hashed without its *DATE line, so that extracting an unchanged
+# layout again reruns nothing after it.
 # $(call stamp,NAME,FILES,WORDS)
 define stamp
 	@mkdir -p $(FLOW_DIR)/logs
 	@new=$(FLOW_DIR)/$(1).sum.$$$$; \
-	 { echo '$(3)'; echo '$(TOOL_VERSIONS)'; sha256sum $(2); } | sha256sum > $$new; \
+	 { echo '$(3)'; echo '$(TOOL_VERSIONS)'; \
+	   for file in $(2); do \
+	     case $$file in *.spef) grep -v '^\*DATE' $$file | sha256sum | sed "s|-$$|$$file|" ;; *) sha256sum $$file ;; esac; \
+	   done; } | sha256sum > $$new; \
 	 if cmp -s $$new $(FLOW_DIR)/$(1).sum; then rm $$new; \
 	 else mv $$new $(FLOW_DIR)/$(1).sum; echo "$(1): inputs changed"; fi
 endef
@@ -119,7 +124,10 @@ extract = $(call run,$(1),env EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3) openroad -no_sp
 
 HOLD_COMMON = $(LAYOUT_COMMON) flow/corners.tcl flow/hold.tcl
 
-$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb flow/extract.tcl
+$(FLOW_DIR)/extract_route.sum: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,extract_route,$(FLOW_DIR)/5_route.def flow/settings.tcl flow/extract.tcl)
+
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/extract_route.sum
 	$(call extract,extract_route,$(FLOW_DIR)/5_route.def,$@)
 
 $(FLOW_DIR)/hold_1.sum: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef FORCE
@@ -128,7 +136,10 @@ $(FLOW_DIR)/hold_1.sum: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef FORCE
 $(FLOW_DIR)/6_1_hold.odb: $(FLOW_DIR)/hold_1.sum
 	$(call run,hold_1,env HOLD_ROUND=1 HOLD_IN=$(FLOW_DIR)/5_route HOLD_OUT=$(FLOW_DIR)/6_1_hold $(LAYOUT) flow/hold.tcl)
 
-$(FLOW_DIR)/6_1_hold.spef: $(FLOW_DIR)/6_1_hold.odb flow/extract.tcl
+$(FLOW_DIR)/extract_hold.sum: $(FLOW_DIR)/6_1_hold.odb FORCE
+	$(call stamp,extract_hold,$(FLOW_DIR)/6_1_hold.def flow/settings.tcl flow/extract.tcl)
+
+$(FLOW_DIR)/6_1_hold.spef: $(FLOW_DIR)/extract_hold.sum
 	$(call extract,extract_hold,$(FLOW_DIR)/6_1_hold.def,$@)
 
 $(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_1_hold.odb $(FLOW_DIR)/6_1_hold.spef FORCE
@@ -137,7 +148,10 @@ $(FLOW_DIR)/final.sum: $(FLOW_DIR)/6_1_hold.odb $(FLOW_DIR)/6_1_hold.spef FORCE
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.sum
 	$(call run,final,env HOLD_ROUND=2 HOLD_IN=$(FLOW_DIR)/6_1_hold HOLD_OUT=$(FLOW_DIR)/6_final $(LAYOUT) flow/hold.tcl)
 
-$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl
+$(FLOW_DIR)/extract_final.sum: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,extract_final,$(FLOW_DIR)/6_final.def flow/settings.tcl flow/extract.tcl)
+
+$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/extract_final.sum
 	$(call extract,extract_final,$(FLOW_DIR)/6_final.def,$@)
 
 # Setup and hold of both modes at SS, TT and FF, failing under the margin
@@ -157,11 +171,17 @@ CELL_LEFS   = $(foreach flavour,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1
 MACRO_LEFS  = $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x34,$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS    = $(foreach flavour,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,gds,$(FLOW_DIR)/6_final.def flow/gds.py)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.sum
 	$(call run,gds,$(PYTHON_EXE) flow/gds.py $@ $(FLOW_DIR)/6_final.def $(GDS_LAYERS) \
 	    $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(CELL_GDS))
 
-$(FLOW_DIR)/$(DESIGN)_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+$(FLOW_DIR)/picture.sum: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,picture,$(FLOW_DIR)/6_final.def flow/picture.tcl)
+
+$(FLOW_DIR)/$(DESIGN)_final.png: $(FLOW_DIR)/picture.sum
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FLOW_DIR)/6_final.def IMAGE=$@ PICTURE_LAYERS="M4 M5 M6 M7" \
 	    openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1
 
@@ -177,6 +197,18 @@ bus_report: $(FLOW_DIR)/6_final.odb
 # Repeaters and routed length by layer of each bus stage, beside the plan's
 bus_build: $(FLOW_DIR)/6_final.odb
 	$(LAYOUT) flow/bus_build.tcl
+
+# Failing setup ends by class at the 1.2 GHz period, on this layout or on
+# another one named by CLASS_DB and CLASS_SPEF (release 2.1's layout is at
+# build/release_2_1/build/eco/final once make release_pins has run)
+CLASS_DB     ?= $(FLOW_DIR)/6_final.odb
+CLASS_SPEF   ?= $(FLOW_DIR)/6_final.spef
+CLASS_NAME   ?= final
+CLASS_PERIOD ?= 833
+
+timing_classes:
+	CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SPEF) CLASS_NAME=$(CLASS_NAME) CLASS_PERIOD=$(CLASS_PERIOD) \
+	    $(LAYOUT) flow/timing_classes.tcl
 
 # Hold cells by endpoint class and the corner that asked for them
 hold_report: $(FLOW_DIR)/6_final.odb
@@ -211,6 +243,8 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/views.sum
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	$(call run,views_func_slow,VIEW_MODE=func VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
 	$(call run,views_func_fast,VIEW_MODE=func VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	$(call run,views_func_1100mhz_slow,VIEW_MODE=func VIEW_CORNER=slow VIEW_PERIOD=909 $(LAYOUT) flow/views.tcl)
+	$(call run,views_func_1100mhz_fast,VIEW_MODE=func VIEW_CORNER=fast VIEW_PERIOD=909 $(LAYOUT) flow/views.tcl)
 	$(call run,views_shift_slow,VIEW_MODE=shift VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
 	$(call run,views_shift_fast,VIEW_MODE=shift VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
 	cp $(FLOW_DIR)/6_final.gds  $(VIEWS_DIR)/$(DESIGN).gds
@@ -231,7 +265,7 @@ RELEASED_PINS ?= signoff/release_2_1_pins.def
 check_views:
 	@test -s $(VIEWS_DIR)/$(DESIGN).lef || { echo "check_views: FAIL no views in $(VIEWS_DIR)"; exit 1; }
 	python3 flow/check_views.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
-	    $(foreach mode,func shift,$(mode):$(VIEWS_DIR)/$(DESIGN)_$(mode)_slow.lib:$(VIEWS_DIR)/$(DESIGN)_$(mode)_fast.lib) \
+	    $(foreach mode,func func_1100mhz shift,$(mode):$(VIEWS_DIR)/$(DESIGN)_$(mode)_slow.lib:$(VIEWS_DIR)/$(DESIGN)_$(mode)_fast.lib) \
 	    --constant scan_en --pins-def $(RELEASED_PINS) | tee $(FLOW_DIR)/reports/check_views.rpt
 
 SPARE_CLOSE_UP ?= 208 12 232 32

@@ -9,11 +9,8 @@ set database $::env(HOLD_IN).odb
 source flow/corners.tcl
 set round $::env(HOLD_ROUND)
 
-# Ends under 6 ps of hold at any corner are padded to 7 ps. A parent's flat
-# timing reads hold inside a block 4 to 6 ps worse than the block alone, so
-# the margin is left in the block, and the extra picosecond keeps sign-off's
-# reading of it clear of rounding in the repair.
-set hold_margin 6
+# Ends under the margin at any corner are padded to a picosecond beyond it,
+# which keeps sign-off's reading clear of rounding in the repair.
 set hold_beyond 1
 
 # -----------------------------------------------------------------------------

@@ -43,10 +43,10 @@ repair_design
 
 # Hold is padded only at ends that miss the margin. Padding kept in hand at
 # ends that meet it was mostly not needed once the layout was routed.
-set hold_margin 2
+set route_hold_margin 2
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -hold_missed_only
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------

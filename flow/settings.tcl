@@ -154,6 +154,15 @@ set spare_tie_load 25
 set place_density    0.65
 
 # -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+# The goal of 6 ps is the room that a parent's flat timing takes. The flow
+# pads every end to the margin at SS, TT and FF, so that a later metal-only
+# change that moves a clock arrival by a few ps still meets the goal.
+set hold_goal        6
+set hold_margin      10
+
+# -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------
 # Each flavour needs fill of its own implant.

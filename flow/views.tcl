@@ -15,6 +15,14 @@ set corner   $::env(VIEW_CORNER)
 set mode     $::env(VIEW_MODE)
 file mkdir $views
 
+# The layout's own grade is 1.2 GHz. The 1.1 GHz views of the func mode
+# carry the grade in their names.
+set view $mode
+if {[info exists ::env(VIEW_PERIOD)] && $::env(VIEW_PERIOD) != 833} {
+    set clock_period_ps $::env(VIEW_PERIOD)
+    set view ${mode}_[expr {round(1e6 / $clock_period_ps)}]mhz
+}
+
 # -----------------------------------------------------------------------------
 # Liberty and layout of one corner
 # -----------------------------------------------------------------------------
@@ -29,14 +37,14 @@ read_spef -corner $corner $flow_dir/6_final.spef
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-puts [format "views: %s mode, %s corner, setup %.1f ps, hold %.1f ps" \
-    $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "views: %s, %s corner, period %.0f ps, setup %.1f ps, hold %.1f ps" \
+    $view $corner [get_property [get_clocks clk] period] [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # -----------------------------------------------------------------------------
 # Timing view
 # -----------------------------------------------------------------------------
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
-    $views/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${view}_$corner -cell_name $design \
+    $views/${design}_${view}_$corner.lib
 
 # -----------------------------------------------------------------------------
 # Constraints and abstract, once a mode
@@ -44,8 +52,8 @@ write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
 # The written SDC names the reference register of each port budget, so the
 # parent reads it without the sign-off command's helper.
 if {$corner eq "slow"} {
-    write_sdc -digits 2 $views/${design}_$mode.sdc
+    write_sdc -digits 2 $views/${design}_$view.sdc
 }
-if {$corner eq "slow" && $mode eq "func"} {
+if {$corner eq "slow" && $view eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

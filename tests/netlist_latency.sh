@@ -6,13 +6,16 @@
 # Usage: tests/netlist_latency.sh NETLIST WORK_DIR [JOBS]
 # Builds the project's testbench in Verilator around the netlist and runs
 # every entry of runs.txt at the functional period. BENCH_DIR names another
-# copy of the testbench, such as a patched one (default tb).
+# copy of the testbench, such as a patched one (default tb). PERIOD_NS and
+# BANDWIDTH_GBPS give the grade: 0.833 ns and 76.5 GB/s at 1.2 GHz, the
+# layout's own grade, and 0.909 ns and 70.0 GB/s at 1.1 GHz.
 set -uo pipefail
 
 netlist=$1
 work=$2
 jobs=${3:-4}
-period=0.909
+period=${PERIOD_NS:-0.833}
+bandwidth_goal=${BANDWIDTH_GBPS:-76.5}
 run_seconds=${RUN_SECONDS:-900}
 bench=${BENCH_DIR:-tb}
 
@@ -94,9 +97,9 @@ within "$hit" "v <= 8"                || misses+=("hit latency")
 within "$visible" "v <= 6"            || misses+=("notice visibility")
 within "$forward_low" "v == 3" && within "$forward_high" "v == 3" || misses+=("notice forward")
 within "$acquire" "v <= 140"          || misses+=("acquire")
-within "$bandwidth" "v >= 70.0"       || misses+=("bandwidth")
+within "$bandwidth" "v >= $bandwidth_goal" || misses+=("bandwidth")
 
 if [ ${#failed[@]} -gt 0 ] || [ ${#misses[@]} -gt 0 ]; then
     fail "${#failed[@]} of ${#runs[@]} runs failed (${failed[*]}), bounds missed: ${misses[*]:-none}; $summary"
 fi
-echo "netlist-latency: PASS ${#runs[@]} runs on $netlist; $summary"
+echo "netlist-latency: PASS ${#runs[@]} runs on $netlist at $period ns; $summary"
