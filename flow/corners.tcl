@@ -7,7 +7,9 @@
 source flow/settings.tcl
 
 set flow_dir $::env(FLOW_DIR)
-set sdc_file constraints/func.sdc
+if {![info exists sdc_file]} {
+    set sdc_file constraints/func.sdc
+}
 set reports  $flow_dir/reports
 file mkdir $reports
 

@@ -391,9 +391,12 @@ puts "cts: hold ends before repair $kinds"
 
 # Setup repair mends hold here too, at ends that miss. Delay cells may pad
 # hold, as one takes the place of several buffers.
+source flow/port_cells.tcl
+puts "cts: [hold_port_buffers 1] port buffers held"
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -hold_missed_only
 set_dont_use $dont_use_cells
+hold_port_buffers 0
 
 # -----------------------------------------------------------------------------
 # Legalize

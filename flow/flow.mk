@@ -12,7 +12,7 @@ DESIGN      = brickwork_l1d
 FUNC_SDC    = constraints/func.sdc
 SDC_FILES   = $(wildcard constraints/*.sdc)
 
-LAYOUT_COMMON     = flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+LAYOUT_COMMON     = flow/settings.tcl flow/setup.tcl flow/port_cells.tcl $(SDC_FILES)
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl signoff/release_2_1_pins.def
 PLACE_SCRIPTS     = flow/place.tcl flow/scan.tcl
 
@@ -155,10 +155,13 @@ $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/extract_final.sum
 	$(call extract,extract_final,$(FLOW_DIR)/6_final.def,$@)
 
 # Setup and hold of both modes at SS, TT and FF, failing under the margin
+FINAL_REPORT = REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef REPORT_NAME=final
+
 final_report: $(FLOW_DIR)/6_final.spef
-	$(call run,final_report,env REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_SPEF=$(FLOW_DIR)/6_final.spef REPORT_NAME=final \
-	    $(LAYOUT) flow/corners_report.tcl)
-	@cat $(FLOW_DIR)/reports/slack_final.rpt
+	$(call run,final_report_func,env $(FINAL_REPORT) REPORT_MODE=func $(LAYOUT) flow/corners_report.tcl)
+	$(call run,final_report_shift,env $(FINAL_REPORT) REPORT_MODE=shift $(LAYOUT) flow/corners_report.tcl)
+	@{ printf '%-6s %-8s %10s %10s\n' mode corner setup_ps hold_ps; cat $(FLOW_DIR)/reports/slack_final_func.rpt \
+	   $(FLOW_DIR)/reports/slack_final_shift.rpt; } | tee $(FLOW_DIR)/reports/slack_final.rpt
 
 # -----------------------------------------------------------------------------
 # GDS, picture and clock report of the final design

@@ -49,6 +49,8 @@ if {$worst_hold < $hold_margin || $worst_setup < 0 || $electrical} {
     # Delay cells placed at global route can drive longer wires once routed,
     # above the slew limit at SS, so slew is mended first, with the delay
     # cells free to be sized up.
+    source flow/port_cells.tcl
+    puts "hold: [hold_port_buffers 1] port buffers held"
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     if {$electrical} {
         repair_design
@@ -59,6 +61,7 @@ if {$worst_hold < $hold_margin || $worst_setup < 0 || $electrical} {
     repair_timing -hold -hold_margin $hold_margin -hold_beyond $hold_beyond -hold_missed_only \
         -skip_cell_moves -skip_placing_again
     set_dont_use $dont_use_cells
+    hold_port_buffers 0
 
     # Only new and resized cells may move.
     set locked {}

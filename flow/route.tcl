@@ -44,10 +44,13 @@ repair_design
 # Hold is padded only at ends that miss the margin. Padding kept in hand at
 # ends that meet it was mostly not needed once the layout was routed.
 set route_hold_margin 2
+source flow/port_cells.tcl
+puts "route: [hold_port_buffers 1] port buffers held"
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin -hold_missed_only
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 set_dont_use $dont_use_cells
+hold_port_buffers 0
 
 # -----------------------------------------------------------------------------
 # Port buffers

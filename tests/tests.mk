@@ -15,7 +15,7 @@ CELL_MODELS    = $(CHECKS_DIR)/cells/cells.v
 MACRO_MODELS   = $(sort $(wildcard tb/models/*.v))
 RUN_BENCH      = tests/run_bench.sh
 
-.PHONY: scan-shift reset-x netlist-latency
+.PHONY: scan-shift reset-x netlist-latency netlist-latency-synth
 
 $(CELL_MODELS): tests/cell_models.sh
 	tests/cell_models.sh $@
@@ -66,3 +66,7 @@ netlist-latency:
 	    $(CHECKS_DIR)/netlist_latency $(TEST_THREADS) || status=$$?; \
 	 if [ $$status -eq 124 ]; then echo "netlist-latency: FAIL time-out after $$(( 3 * $(CHECK_SECONDS) )) s"; fi; \
 	 exit $$status
+
+# The same runs and bounds on the synthesized netlist
+netlist-latency-synth:
+	$(MAKE) netlist-latency NETLIST=$(FLOW_DIR)/1_synth.v CHECKS_DIR=$(CHECKS_DIR)/synth
