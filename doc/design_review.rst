@@ -308,3 +308,64 @@ E6    The new wire adds up to about 518 um,     minor     Plan section 5 gives t
       not 450, and bit 1's data path has two              the 41 nets (1,083 um), and section 6 gives
       gates, not one.                                     bit 1's path as two gates.
 ====  ========================================  ========  ============================================  ========================================
+
+5 Release 3.0, the 1.2 GHz grade
+================================
+
+The plan's section on the 1.2 GHz grade and the grade's limits were reviewed
+before the limits were locked. Rows G1 to G4 keep those findings. The
+timing plan of the grade (the Brickwork-L1D 1.2 GHz timing plan) was then
+reviewed before the final layout against the requirements, that section,
+the grade's limits and the timing plan alone, with release 2.1's layout and
+trial G3 to work cases on. The review worked the worst path of each class
+on G3, hold in both modes at SS, TT and FF, scan shift at 10 ns across
+clock leaves, the notice forward stages against the north and south
+budgets, the port-register skew, the IR drop at the grade's power and the
+plan's arithmetic. Those cases passed: every class of release 2.1 that
+failed at 833 ps passes on G3, hold is at least +10.0 ps at every corner,
+the port registers lie within 22.0 ps of the mean and the scaled IR drop is
+1.11% on VDD and 1.27% on VSS. The faults that the cases showed are rows T1
+to T4. W10 is the whole sign-off run of both grades on F12 and R5 its
+release run.
+
+====  ========================================  ========  ============================================  ========================================
+Id    Failing case                              Severity  Fix or reason for none                        Covering test or run
+====  ========================================  ========  ============================================  ========================================
+G1    With port budgets scaled to the cycle, a  serious   Plan section 10 gives each path's starting    timing classes of F11 at 833 ps (G1)
+      port stage loses only its window's                  slack as its 909 ps figure less 76 ps and     and of F12 (timing plan, sections 2
+      change, yet the plan took 76 ps plus up             names the classes to close.                   and 4; release 3.0 record)
+      to 44 ps and put ``l2_link_ack`` near
+      -70 ps instead of +15 ps.
+G2    One bench clock for both grades: at       serious   Each configuration has its own design file    bench of both configurations in W10 and
+      909 ps the 1.2 GHz goal of 76.5 GB/s                and period, and the bench runs at it.         R5 (76.83 and 70.41 GB/s); power and IR
+      fails, and at 833 ps the 1.1 GHz goal                                                             of the 1.2 GHz run from its workload
+      would pass at 0.91 lines a cycle.
+G3    Draft limits scaled the port budgets to   serious   The 1.2 GHz limits keep the requirements'     ``sdc`` and ``slack`` checks of the
+      40 to 55% of 833 ps, which hid 32 to 42             delays (365, 410, 500, 455 ps).               1.2 GHz configuration in W10 and R5
+      ps an edge against the requirements'
+      absolute delays.
+G4    ``req_ready`` and ``rst_n`` had no        minor     The 1.2 GHz limits hold ``req_ready`` to      ``sdc`` check of the 1.2 GHz
+      locked budget.                                      365 ps out and ``rst_n`` to 455 ps in.        configuration in W10 and R5
+T1    The windows table stood before derate     minor     Timing plan section 1 gives the loss to       ``make timing_classes`` and the port
+      and setup. An input's budget counts from            derate and setup and the windows measured     report on F12
+      a reference clock pin that arrives                  on G3 (north input about 235 ps).
+      49.8 ps apart early and late at SS with
+      no reconvergence credit, so
+      ``ntc_in_region[7]`` kept 196.3 ps, not
+      306.
+T2    The worst class on G3, ``l2_fill_data``   minor     The port buffers are held while delay cells   F12 against G3: ``l2_fill_data`` and
+      (+24.3 ps), spends 210 of 216 ps in                 pad hold (``flow/port_cells.tcl``), so        ``ntc_in_region`` classes in
+      delay cells, one of them the port's                 repair pads behind them only as far as hold   ``make timing_classes``, hold in the
+      buffer turned into a delay cell by hold             needs. Timing plan section 4.2 corrected.     final report
+      repair, with FF hold 19 ps over the
+      margin. The notice inputs fell from
+      +95.5 to +53.0 ps the same way.
+T3    The read data crossing row gave +75.6     minor     Timing plan section 2 names both classes.     ``make timing_classes`` on F12
+      ps, which is the fill select inside the
+      data array. The column register to
+      crossbar input class is +417.3 ps.
+T4    The final report's ``shift`` row read     minor     The final report times each mode in a         final report on F12 (``shift`` at SS)
+      ``shift.sdc`` over ``func.sdc``, whose              session of its own, with the mode's SDC       and sign-off ``slack`` in W10
+      false path to ``scan_out`` stayed, and              alone.
+      gave 9191.3 ps against 9142.8 ps alone.
+====  ========================================  ========  ============================================  ========================================

@@ -15,15 +15,20 @@ Brickwork-L1D is the vector L1 data cache of one compute unit. It holds
 no dirty state, and invalidates at an acquire only the lines of 4 KB regions
 that other agents wrote in the closing epoch. The block is one flat level,
 ``brickwork_l1d``, of about 48,000 standard cells and 24 SRAM macros in
-ASAP7. It runs on one clock, ``clk``, at 909 ps in the functional mode
-``func`` and at 10 ns in the scan shift mode ``shift``.
+ASAP7. It runs on one clock, ``clk``, at 833 ps (1.2 GHz) in the
+functional mode ``func`` and at 10 ns in the scan shift mode ``shift``, and
+the same layout is signed off at 909 ps (1.1 GHz) as well.
 
-This document describes release 2.0. Release 1.1 added bit 1 of CONTROL,
-filter off, to ``register_port`` by an ECO on the release 1.0 layout, and
-release 2.0 holds it in the RTL and is laid out again with the same units,
-pipelines, outline, macro places, pins and clocking, and with spare cells
-(section 12). Figures named for layouts F8 and earlier are those of release
-1.0.
+This document describes release 3.0, the 1.2 GHz grade. Release 1.1 added
+bit 1 of CONTROL, filter off, by an ECO on the release 1.0 layout, release
+2.0 held it in the RTL with spare cells (section 12), and release 2.1 added
+bit 2, notice filter off, by a metal-only ECO on the spares. Release 3.0
+holds bits 0 to 2 in the RTL and is laid out again at 833 ps with the same
+units, pipelines, outline, macro places, pins and clocking. Its timing plan,
+with the classes that 833 ps made fail on release 2.1's layout and their
+fixes, is the Brickwork-L1D 1.2 GHz timing plan. Figures named for layouts
+F11 and earlier were taken at 909 ps, and those of F8 and earlier are of
+release 1.0.
 
 What is seen at the ports and registers, the latency rule and the outcome
 of requests that meet are given in the Brickwork-L1D interface specification
@@ -185,17 +190,17 @@ edge and its budget before derate (section 8).
 Edge  Loads at this edge                      Place           Path into it          Budget
                                                                                     (ps)
 ====  ======================================  ==============  ====================  ======
-0     request register                        request band    west pin              517
-1     tag macros (set address)                tag column      register to macro     832
-2     hit, way and victim register            beside tags     macro, compare        592
-3     data macros of one bank (row, enables)  array           register to macro     832
-4     column read register, bank selected     pair channels   macro to register     592
-5     crossbar input register                 east band       channel to east band  882
-6     crossbar output register                east band       dword multiplexers    882
-7     ``rsp_`` output register                east edge       register to register  882
+0     request register                        request band    west pin              441
+1     tag macros (set address)                tag column      register to macro     756
+2     hit, way and victim register            beside tags     macro, compare        516
+3     data macros of one bank (row, enables)  array           register to macro     756
+4     column read register, bank selected     pair channels   macro to register     516
+5     crossbar input register                 east band       channel to east band  806
+6     crossbar output register                east band       dword multiplexers    806
+7     ``rsp_`` output register                east edge       register to register  806
 ====  ======================================  ==============  ====================  ======
 
-After edge 7 the east output has 472 ps to the pin. Stores and the reserved
+After edge 7 the east output has 396 ps to the pin. Stores and the reserved
 op take the same stages and leave their response at edge 7.
 
 4.2 Stores and fills in the pipeline
@@ -316,7 +321,7 @@ one level of buffers and 27 through two or three.
 
 ``rst_n`` enters on the south edge and is sampled by one reset register
 there, which is itself not reset. Its output is the synchronous reset of
-all control state and must reach the control flops within one cycle (882 ps
+all control state and must reach the control flops within one cycle (806 ps
 before derate). Registers that drive an output valid or ready are also ANDed
 with a copy of the reset register for their edge (west, east and north), so
 that no port completes a transfer at the edge after reset is sampled. What
@@ -366,7 +371,7 @@ The two modes are listed below.
 =========  ======  ===========  ============================================
 Mode       Period  ``scan_en``  Timed paths
 =========  ======  ===========  ============================================
-``func``   909 ps  0            functional paths, scan ports excluded
+``func``   833 ps  0            functional paths, scan ports excluded
 ``shift``  10 ns   1            scan paths and every gate open
 =========  ======  ===========  ============================================
 
@@ -379,7 +384,7 @@ scan flops on different gated branches are the ones that need repair.
 8.1 Derivation
 --------------
 
-The setup budget starts from 909 ps less 27 ps of setup uncertainty. Cells
+The setup budget starts from 833 ps less 27 ps of setup uncertainty. Cells
 and nets carry a 5% derate, late on the launch clock and data and early on
 the capture clock, and the macros carry 10% because their view is typical
 only, which makes their clock to output 218 x 1.10 = 240 ps. The derates
@@ -397,20 +402,20 @@ The budgets before derate are derived below.
 Path                             Derivation              Budget
                                                          (ps)
 ===============================  ======================  ======
-register to register             909 - 27                882
-register to macro input          909 - 27 - 50           832
-macro output to register, or     909 - 27 - 240 - 50     592
+register to register             833 - 27                806
+register to macro input          833 - 27 - 50           756
+macro output to register, or     833 - 27 - 240 - 50     516
 to a macro input
-west input (``req_``)            909 - 27 - 365          517
-east output (``rsp_``)           909 - 27 - 410          472
-north (``l2_``, ``ntc_in_``)     909 - 27 - 500          382
-south (``ntc_out_``, ``reg_``,   909 - 27 - 455          427
+west input (``req_``)            833 - 27 - 365          441
+east output (``rsp_``)           833 - 27 - 410          396
+north (``l2_``, ``ntc_in_``)     833 - 27 - 500          306
+south (``ntc_out_``, ``reg_``,   833 - 27 - 455          351
 ``rst_n``)
 ===============================  ======================  ======
 
 The tag read and its four-way compare of 35 bits, including the wire from the
-tag column to the hit register, must fit in 592 ps before derate, which is
-about 564 ps of path delay at the late derate. 50 ps is kept at the end of
+tag column to the hit register, must fit in 516 ps before derate, which is
+about 491 ps of path delay at the late derate. 50 ps is kept at the end of
 that path for setup at the capture register. Port budgets are held by a
 register within a short distance of each pin, with the register's setup
 inside the budget.
@@ -669,9 +674,9 @@ notice forward         37     three forward registers             about 70 um   
 The bank address (row, bank and column enables, about 30 signals) has no
 station between edge 2 and edge 3, because the way is known only at edge 2
 and the bank is read at edge 3. It must cross the array in one cycle within
-832 ps before derate, with its
+756 ps before derate, with its
 fan-out to sixteen macros buffered in the four channels. The read-data hop
-from edge 4 to edge 5 is the longest wide hop and has 882 ps before derate.
+from edge 4 to edge 5 is the longest wide hop and has 806 ps before derate.
 
 10.1 Routed slack by stage
 --------------------------
@@ -969,7 +974,9 @@ final netlist, and the locked limits bound them under the keys shown.
 =========================  ====================================  ============
 Figure                     Limit key                             Bound
 =========================  ====================================  ============
-``load_hit_gbps``          ``bench_load_hit_gbps``               >= 70.0
+``load_hit_gbps``          ``bench_load_hit_gbps``               >= 76.5
+                                                                 (70.0 at
+                                                                 1.1 GHz)
 ``hit_latency_cycles``     ``bench_max_hit_latency_cycles``      <= 8
 ``notice_visible_cycles``  ``bench_max_notice_visible_cycles``   <= 6
 ``notice_forward_cycles``  ``bench_min_notice_forward_cycles``,  = 3

@@ -32,6 +32,14 @@ South input and     455       427         351
 output
 ==================  ========  ==========  ==========
 
+The derates and the capture register's setup take more. The port budgets
+count from the clock arrival at one reference register, which arrives
+309.6 ps early and 359.4 ps late at SS on trial G3, and no clock
+reconvergence credit applies to an input, so an input stage loses about
+45 ps to the derate and about 26 ps to setup. A north input into a register
+at the mean arrival keeps about 235 ps on G3, and
+``ntc_in_region[7]`` into its first forward register kept 196.3 ps.
+
 The cycle counts do not change: hit 8, notice visible 6, notice forward
 exactly 3 and acquire 140. The twelve testbench runs are the bench of both
 grades, each at its own period, and the 1.2 GHz bench reads one line per
@@ -79,7 +87,8 @@ Class                               Worst path                            WNS ps
 ==================================  ====================================  ========
 Tag read into the walk              tag macro to ``stage1_read``          +85.2
 Tag read and compare                tag macro to ``hit_way``              +201.5
-Read data crossing                  column register to crossbar input     +75.6
+Read data crossing                  column register to crossbar input     +417.3
+Fill select in the data array       fill response to column word          +75.6
 Walk into the region copies         walk stage to region macro            +156.7
 Notice unit into the region copies  notice head to region macro           +19.5
 Data macro stage                    request control to data macro         +72.2
@@ -220,12 +229,20 @@ control
 
 On G3 the worst class is ``l2_fill_data`` into the miss tracker's fill
 buffer (+24.3 ps, three levels, 84 um from the north pins), which was +40.5
-ps on F11 and now carries hold pads for the 10 ps margin.
+ps on F11. All three cells of its worst path are delay cells, 210 of its
+216 ps: two hold pads and the port's own input buffer, which hold repair
+had turned into a delay cell, while the port's worst hold at FF is +29.4 ps,
+19 ps over the margin. The same happened to 573 of 1,255 input port buffers,
+and the notice inputs fell from +95.5 to +53.0 ps for it. The final layout
+therefore holds the port buffers while delay cells pad hold, so that repair
+adds pads behind them only as far as hold needs.
 
 5 Checks on the final layout
 ============================
 
 The final layout F12 is judged by these figures, each from the named check.
+The final report times each mode in a session of its own, so that the
+``shift`` figures come from its constraints alone.
 
 ==========================================  ==================  ==================
 Figure                                      Bound               Check
