@@ -1031,10 +1031,16 @@ fail with it.
 ------------
 
 The block is placed 228 times, so a fix after tape-out that needs new base
-layers is costly. Release 2.0 holds spare cells in its base layers, so that a
+layers is costly. The block holds spare cells in its base layers, so that a
 small logic fix can be made by changing metal and via masks only. A fix
 disconnects a spare's inputs from their tie, wires them and its output to
 the nets of the fix, and reroutes the touched nets.
+
+Release 3.0 places the spares by logic density. Clusters of mixed spares sit
+where the cells of each region of the core are dense, and their flops sit
+near registers of the ungated clock tree. Small groups of delay cells sit
+beside the registers that the signal inputs feed, for hold fixes on those
+registers.
 
 12.2 Mix and count
 ------------------
@@ -1050,8 +1056,7 @@ Cell          Flavour  Count  Reason
 ============  =======  =====  ========================================================
 ``INVx2``     LVT      3      inverted control output or enable, polarity of a new term
 ``BUFx2``     LVT      2      rebuffering a net that a fix loads or lengthens
-``HB1xp67``   LVT      2      hold delay on a new short path, such as a port input
-                              into a new flop
+``HB1xp67``   LVT      2      hold delay on a new short path inside the block
 ``NAND2x1``   LVT      3      any two-input function with the inverters
 ``NOR2x1``    LVT      3      as ``NAND2x1``, for terms active low, and a flop's load
 ``AND2x2``    LVT      1      qualifying an enable with a new term, a synchronous clear
@@ -1066,10 +1071,23 @@ Cell          Flavour  Count  Reason
 ``SDFHx1``    LVT      2      a new state bit, such as a register bit, or a retimed signal
 ============  =======  =====  ========================================================
 
-That is 26 spare cells and 3 tie cells a cluster. The 27 clusters hold 702
-spare cells and 81 tie cells, 1.4% of the 57,375 cells of the block (layout
-F10). The spares count in every figure (cells, area, leakage, power and
-utilization).
+That is 26 spare cells and 3 tie cells a cluster. A cluster that has no
+ungated register within reach (section 12.3) holds the same mix without the
+two flops and their tie, because its flops could not join the ungated tree.
+Each delay group holds two ``HB1xp67`` and one tie. The counts on the routed
+layout at 833 ps are listed below.
+
+=============================  =====  ===========  =====  =====
+Kind                           Count  Spare cells  Flops  Ties
+=============================  =====  ===========  =====  =====
+Cluster with flops             17     442          34     51
+Cluster without flops          5      120          0      10
+Delay group                    71     142          0      71
+Total                          93     704          34     132
+=============================  =====  ===========  =====  =====
+
+The 836 cells are 1.4% of the 58,276 cells of the block. The spares count
+in every figure (cells, area, leakage, power and utilization).
 
 A new read-write CONTROL bit that reset clears takes one ``SDFHx1``, one
 ``NOR2x1`` and one ``AO21x1`` for the load (the flop has only ``QN``), one
@@ -1079,73 +1097,149 @@ serves two such bits. A fix finds the CONTROL write strobe and read select
 as the nets that drive the CONTROL register's load and the read-data
 register's input, checked by their drivers, as the release 1.1 change did.
 
-12.3 Clusters
--------------
+12.3 Sites
+----------
 
-Cluster sites lie on a grid of 7 columns and 4 rows over the core, at a
-pitch of 40.0 x 38.9 um, so that every point of a grid cell lies within
-27.9 um of its centre. A grid point over a macro or its halo moves to the
-nearest free spot, and a site that lands within 12 um of an earlier one is
-dropped. The 27 sites are listed below in die coordinates. Sites 01 to 03
-lie in the south band under the data array, 08, 09, 14 and 15 in column-pair
-channels, 00, 07 and 13 in the request band, 04, 05, 10, 11, 17 and 18 by
-the east data pair and its channel, 06, 12 and 19 in the east band and 20
-to 26 in the north band.
+The sites are taken from the globally placed cells. The core is cut into a
+grid of 7 columns and 4 rows at a pitch of 40.0 x 38.9 um, and the rules
+below place the clusters.
 
-====  =============  ====  =============  ====  =============
-Site  x, y (um)      Site  x, y (um)      Site  x, y (um)
-====  =============  ====  =============  ====  =============
-00    22.2, 21.6     09    121.7, 60.6    18    220.2, 99.5
-01    62.2, 11.9     10    172.6, 60.6    19    262.4, 99.5
-02    102.2, 11.9    11    220.2, 60.6    20    11.4, 138.5
-03    142.3, 11.9    12    262.4, 60.6    21    69.8, 138.5
-04    172.6, 21.6    13    22.2, 99.5     22    102.2, 138.5
-05    220.2, 21.6    14    62.2, 102.8    23    142.3, 138.5
-06    262.4, 21.6    15    102.2, 102.8   24    182.3, 138.5
-07    22.2, 60.6     16    142.3, 102.8   25    222.3, 138.5
-08    74.1, 60.6     17    182.3, 102.8   26    262.4, 138.5
-====  =============  ====  =============  ====  =============
+* A region that holds at least 150 logic cells gets one cluster. Five
+  regions hold fewer (1 to 88 cells, four in the south row and one in the
+  north-east corner), and their cells lie within reach of a neighbour's
+  cluster.
+* The cluster's centre is the density-weighted centre of the region's cells
+  (the mean of their centres), moved to the nearest spot clear of the
+  macros, their halo and half a cluster's size.
+* A cluster holds flops where a clear spot within 20 um of that centre lies
+  within 15 um of an ungated register, and it then takes the nearest such
+  spot. Otherwise it holds no flops and stays at the centre.
+* A site within 12 um of an earlier one is dropped, so the channel between
+  data columns 2 and 3, split by a region edge, has one cluster.
+
+An ungated register is a register whose clock pin hangs on the clock port's
+net, through buffers alone once the tree is built, and not behind a clock
+gate. Every spare flop must lie within 20 um of one, so that it can join a
+leaf of the ungated tree (section 12.5). The bound is two thirds of the
+30 um diameter that the tree builder allows a leaf, so the joined flop stays
+inside the span of a leaf as the builder makes it. At the kit's M3
+estimates (36 ohm/um, 0.154 fF/um) 20 um of wire adds about 3.5 fF to the
+leaf with the flop's clock pin and about 1.5 ps from the leaf to that pin.
+The site is held to 15 um, because legalization spreads a cluster's cells up
+to about 5 um from its site.
+
+The crossbar band on the east edge, the band north of data columns 6 and 7
+and the north-west corner by the west pins hold only registers behind clock
+gates. No spot within 20 um of the centres of their five regions lies within
+15 um of an ungated register (the nearest lie 39 to 58 um from their
+sites), so their clusters hold no flops. The 22 sites are listed below in
+die coordinates, with the region (column, row) from the south-west corner.
+
+====  =============  ======  =======  ====  =============  ======  =======
+Site  x, y (um)      Region  Flops    Site  x, y (um)      Region  Flops
+====  =============  ======  =======  ====  =============  ======  =======
+00    21.0, 28.1     0,0     2        11    102.7, 108.8   2,2     2
+01    115.5, 10.0    2,0     2        12    138.9, 107.7   3,2     2
+02    129.7, 9.7     3,0     2        13    178.9, 104.1   4,2     2
+03    18.5, 61.2     0,1     2        14    219.8, 102.4   5,2     none
+04    73.9, 71.2     1,1     2        15    260.9, 98.2    6,2     none
+05    122.4, 71.2    2,1     2        16    11.4, 144.5    0,3     none
+06    171.3, 70.8    4,1     2        17    70.7, 139.7    1,3     2
+07    218.9, 72.0    5,1     2        18    101.6, 136.4   2,3     2
+08    263.9, 76.5    6,1     none     19    140.4, 136.6   3,3     2
+09    22.6, 97.6     0,2     2        20    179.7, 139.2   4,3     2
+10    70.1, 103.2    1,2     2        21    217.7, 140.8   5,3     none
+====  =============  ======  =======  ====  =============  ======  =======
+
+On the routed layout the 34 spare flops lie 0.3 to 13.0 um from the nearest
+sink of an ungated leaf (median 4.4 um). On layout F10 of release 2.0, with
+the uniform grid, the median was 9.7 um and the flops of eight east-side
+clusters lay 34 to 98 um away.
 
 The floorplan check measures, for each unit, the distance from the centroid
 of its cells to the nearest site and the share of its cells within 30 um of
 one. Only registers carry their unit's name in the flat netlist, so each
 unit is judged on its registers, and the last row counts every logic cell
-of the block. The table below gives the figures of the routed layout F10.
+of the block. The table below gives the figures of the routed layout.
 
 =====================  ==============  ==========================
 Unit                   Centroid to     Within 30 um of a site
                        nearest site
 =====================  ==============  ==========================
-``register_port``      15.9 um         100% of 413 registers
-``request_control``    17.7 um         100% of 1,262
-``tag_array``          17.0 um         100% of 921
-``miss_tracker``       18.6 um         100% of 4,209
-``l2_port``            4.7 um          100% of 2,514
-``notice_unit``        11.9 um         100% of 893
-``region_table``       12.8 um         100% of 551
-``acquire_walk``       7.4 um          100% of 570
-``data_array``         4.8 um          99.1% of 1,720
-``read_crossbar``      19.3 um         100% of 1,638
-every logic cell       7.0 um          99.9% of 56,673 cells
+``register_port``      6.3 um          99.5% of 414 registers
+``request_control``    9.1 um          100% of 1,262
+``tag_array``          18.4 um         100% of 921
+``miss_tracker``       21.3 um         100% of 4,209
+``l2_port``            8.3 um          100% of 2,514
+``notice_unit``        3.6 um          99.1% of 893
+``region_table``       3.5 um          100% of 551
+``acquire_walk``       12.0 um         100% of 570
+``data_array``         3.9 um          98.8% of 1,720
+``read_crossbar``      19.7 um         99.5% of 1,638
+every logic cell       4.0 um          99.6% of 57,572 cells
 =====================  ==============  ==========================
+
+Delay groups sit beside the port registers. A port register is a register
+whose data input is reached from a signal input (not ``clk`` or the scan
+ports) through buffers, inverters and delay cells and at most one other
+gate. The gate covers the load multiplexer that synthesis puts before an
+enabled register, such as ``address_q`` of the register port. Every such
+input has a minimum delay of 0 ps, so these registers are the ones that hold
+repair pads and that a later change of the clock tree can push under the
+hold margin again.
+
+The groups are sited greedily on the globally placed port registers. The
+register with the most uncovered port registers within 8 um takes a group,
+until every port register is covered. A group's cells take free sites
+beside that register. The groups by the edge of the port that feeds their
+register are listed below, with the distance on the routed layout from each
+port register to the nearest free spare delay cell, whose bound is 12 um.
+
+======  ======  ==============  ==============  ==============
+Edge    Groups  Port registers  Median (um)     Worst (um)
+======  ======  ==============  ==============  ==============
+west    38      693             3.6             8.5
+north   30      1,073           3.3             7.9
+south   3       23              2.9             5.6
+======  ======  ==============  ==============  ==============
+
+The north registers are mostly the fill-data registers of the miss tracker,
+fed from the L2 fill pins, which lie in the data-column channels and the band
+above the data array. ``address_q[1]`` of the register port, whose pad in the
+release 2.1 ECO lay 31 um away and cost 19.5 ps of setup, now has a delay
+cell 1.1 um away. The 12 um bound is the group radius of 8 um with the
+spread of legalization. A pad at that distance needs no detour, and its wire
+adds about 2 fF. Without the groups, with only the clusters' delay cells,
+the port registers lay up to 30.5 um from one (median 16.2 um on the west
+edge).
 
 12.4 Ties, scan and the clock
 -----------------------------
 
 Every input of a spare gate is tied low through a ``TIELOx1`` of its own
-cluster, at most 25 inputs a tie, and every output is open. The gates, the
-ties and the tie nets are dont_touch, so repair neither sizes, removes nor
-splits them. Each cluster's flops have a tie of their own on clock, data,
-scan enable and scan input. The flops are not dont_touch, since the tree
-builder stops on a dont_touch flop, and they are in no scan chain.
+cluster or delay group, at most 25 inputs a tie, and every output is open.
+The gates, the ties and the tie nets are dont_touch, so repair neither
+sizes, removes nor splits them. Each cluster's flops have a tie of their own
+on clock, data, scan enable and scan input. The flops are not dont_touch,
+since the tree builder stops on a dont_touch flop, and they are in no scan
+chain.
 
 The spares are created after global placement and the scan stitch, placed
 at their site by legalization with every other cell held, and then held
-FIRM so that later legalization does not spread them. The hand-off views
-include a spare-cell report that gives each spare's name, master, location
-and nearest unit, and for each spare flop the nearest leaf of the ungated
-clock tree with the distance to its nearest sink and its late arrival at
-SS.
+FIRM so that later legalization does not spread them. The spare stage
+writes its sites to ``3_2_spares.sites`` beside its database, because they
+depend on the placement, and the floorplan check and the spare-cell report
+read them from there. The stage fails if a spare flop lies more than 20 um
+from an ungated register. The floorplan check, on the placed and the routed
+layout, fails on a cluster or group that lacks a cell of its mix, on a spare
+flop beyond 20 um of an ungated register and on a port register beyond
+12 um of a free spare delay cell.
+
+The hand-off views include a spare-cell report that gives the sites, each
+spare's name, master, location and nearest unit, for each spare flop the
+nearest leaf of the ungated clock tree with the distance to its nearest
+sink and its late arrival at SS, and the distance from the port registers
+of each edge to the nearest free spare delay cell.
 
 12.5 Rules for a fix
 --------------------
@@ -1155,25 +1249,26 @@ A fix follows the rules below, which the cases of the spare-cell review
 
 * A spare flop's clock pin joins the nearest leaf of the ungated tree in the
   spare-cell report, never a leaf behind a clock gate, which would load the
-  bit only while the gate is enabled. On F10 the median distance to such a
-  leaf's nearest flop is 9.7 um, but the flops of the eight clusters on
-  the east side (04, 05, 06, 11, 12, 19, 25 and 26) lie 34 to 98 um away, because the crossbar's registers hang on gated leaves. A fix
-  there takes its clock from a nearer ungated net, such as the one that
-  feeds a clock gate, which the report does not list. One more sink on a leaf of up to 24
-  sinks adds one pin and a short wire to a ``BUFx12`` net, and the fix's
-  timing run must show the leaf's arrival and every path on it again.
+  bit only while the gate is enabled. Every spare flop lies within 20 um of
+  such a leaf's nearest sink. A fix in the crossbar band, the band north of
+  data columns 6 and 7 or the north-west corner takes its gates from the
+  local cluster and its flop from the nearest cluster with flops. One more
+  sink on a leaf of up to 24 sinks adds one pin and a short wire to a
+  ``BUFx12`` net, and the fix's timing run must show the leaf's arrival and
+  every path on it again.
 * A polarity fix of a port valid or ready goes into the register's input
   behind the reset term (an ``INVx2`` and an ``AND2x2``), never after the
   register, which would drive the port high in the first cycle after
   reset. The first-cycle-after-reset run and the four-state reset check
   are run again.
 * Every path that a fix touches meets the block's hold margin of 6 ps at
-  SS, TT and FF on sign-off parasitics, padded with the ``HB1xp67`` spares
-  where needed, and setup at SS.
-* Every chain holds 913 flops in release 2.0, so a spare flop spliced into
-  the chain that passes it leaves the lengths one flop apart, as the scan
-  check allows.
-* The signal pins are those of release 1.1, which the parent holds. A fix
+  SS, TT and FF on sign-off parasitics. A port register is padded with a
+  cell of its delay group, and a path inside the block with the
+  ``HB1xp67`` spares of the nearest cluster. Setup is met at SS.
+* The chains hold 913 and 914 flops. A spare flop spliced into a chain of
+  913 keeps the lengths one flop apart, as the scan check allows, and one
+  spliced into a chain of 914 needs the ECO to name a spread of two flops.
+* The signal pins are those of release 2.1, which the parent holds. A fix
   cannot move a pin, so a new bit from an unread ``reg_wdata`` input starts
   at that input's pin.
 
@@ -1226,14 +1321,15 @@ a short detour, and a fix on the tag compare about 125 ps.
 -----------------------
 
 Release 2.1 adds ``CONTROL`` bit 2, notice filter off, as the first
-metal-only change on these spares (release 2.1 notice filter-off ECO plan).
-It takes 14 spares of clusters 00, 02, 03 and 07: the bit's flop, its load,
-reset and read gates and the ``reg_wdata[2]`` input buffer in clusters 00
-and 02, the four qualifiers of the filter's compare in cluster 07, and four
+metal-only change on the spares of release 2.0 (release 2.1 notice
+filter-off ECO plan), whose cluster numbers this section uses. It takes 14
+spares of clusters 00, 02, 03 and 07: the bit's flop, its load, reset and
+read gates and the ``reg_wdata[2]`` input buffer in clusters 00 and 02, the four qualifiers of the filter's compare in cluster 07, and four
 ``HB1xp67`` hold pads on port-input registers in clusters 02 and 03. The
 flop joins ``clknet_leaf_117_clk``, the nearest ungated leaf of the
 spare-cell report, as the rule of section 12.5 asks. 688 spares stay free
 and 23 clusters whole. The adding of one sink and the rerouting of 41 nets
 delayed the clock of the register port's address registers by up to
 0.25 ps, which the FF hold margin of 2.0 (+0.04 ps over the goal) could not
-absorb, so a fix near a port-input register should expect to pad it.
+absorb, so a fix near a port-input register should expect to pad it. The
+delay groups of section 12.3 hold the cells for such pads.

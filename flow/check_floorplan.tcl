@@ -391,85 +391,121 @@ if {$is_placed} {
 # Spare cells
 # -----------------------------------------------------------------------------
 # A floorplan holds none (SPARES=none). A placed layout holds every cluster
-# at its site with the whole mix, each input on a tie of its own cluster and
-# each output open, and every unit has a cluster within reach. A metal-only
-# ECO lists the spares that it wired (SPARES_USED): those are driven and
-# loaded by logic instead, and a used spare flop is in a chain.
+# and delay group of the spare stage's record at its site with its whole mix,
+# each input on a tie of its own cluster or group and each output open. Every
+# spare flop lies within the flop reach of an ungated register, every port
+# register within the delay reach of a spare delay cell, and every unit has a
+# cluster within reach. A metal-only ECO lists the spares that it wired
+# (SPARES_USED): those are driven and loaded by logic instead, and a used
+# spare flop is in a chain.
 set spares_wanted [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : "required"}]
 set used_total 0
 set clusters [spare_cells $block]
-set sites [spare_sites $block]
-if {$spares_wanted eq "none"} {
-    if {[dict size $clusters]} { miss "[dict size $clusters] spare clusters on a floorplan" }
-} elseif {!$is_placed} {
-    miss "spare cells are judged on a placed layout only"
-} else {
-    set mix_count 0
-    foreach {kind flavour count} $spare_mix { incr mix_count $count }
-    set cluster_count 0
-    set spare_total 0
-    for {set cluster 0} {$cluster < [llength $sites]} {incr cluster} {
-        lassign [lindex $sites $cluster] site_x site_y
-        set cells [expr {[dict exists $clusters $cluster] ? [dict get $clusters $cluster] : {}}]
-        set kinds [dict create]
-        set wrong 0
-        set used_here 0
-        foreach inst $cells {
-            set master [[$inst getMaster] getName]
-            lassign [$inst getLocation] x y
-            if {hypot($x - $site_x, $y - $site_y) > 8.0 * $dbu} {
-                miss "spare [$inst getName] lies [format %.1f [um [expr {hypot($x - $site_x, $y - $site_y)}]]] um from its site"
-            }
-            if {$master eq $spare_tie} continue
-            dict incr kinds $master
-            if {[dict exists $spares_used [$inst getName]]} {
-                incr used_here
-                foreach iterm [$inst getITerms] {
-                    set mterm [$iterm getMTerm]
-                    if {[$mterm getSigType] in {POWER GROUND}} continue
-                    set net [$iterm getNet]
-                    set driver ""
-                    if {$net ne "NULL"} {
-                        foreach pin [$net getITerms] {
-                            if {[$pin isOutputSignal]} { set driver [[$pin getInst] getName] }
-                        }
-                        if {[$net getBTerms] ne ""} { set driver port }
-                    }
-                    if {[$mterm getIoType] eq "INPUT" && ($driver eq "" || [string match ${spare_prefix}_*_tie_* $driver])} {
-                        miss "used spare [$inst getName] pin [$mterm getName] is not driven by logic"
-                    } elseif {[$mterm getIoType] eq "OUTPUT" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
-                        miss "used spare [$inst getName] output [$mterm getName] drives nothing"
-                    }
-                }
-                continue
-            }
+set delay_groups [delay_cells $block]
+
+# Ties and open outputs of one cluster or group: its masters and their
+# counts, the cells with a fault and the used spares
+proc judge_spares {cells tie_pattern site_x site_y} {
+    global spares_used spare_prefix spare_tie dbu
+    set kinds [dict create]
+    set wrong 0
+    set used_here 0
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        lassign [$inst getLocation] x y
+        if {hypot($x - $site_x, $y - $site_y) > 8.0 * $dbu} {
+            miss "spare [$inst getName] lies [format %.1f [um [expr {hypot($x - $site_x, $y - $site_y)}]]] um from its site"
+        }
+        if {$master eq $spare_tie} continue
+        dict incr kinds $master
+        if {[dict exists $spares_used [$inst getName]]} {
+            incr used_here
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
                 set net [$iterm getNet]
-                if {[$mterm getIoType] eq "INPUT"} {
-                    set tie ""
-                    if {$net ne "NULL"} {
-                        foreach pin [$net getITerms] {
-                            if {[$pin isOutputSignal]} { set tie [[$pin getInst] getName] }
-                        }
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach pin [$net getITerms] {
+                        if {[$pin isOutputSignal]} { set driver [[$pin getInst] getName] }
                     }
-                    if {![string match [format "${spare_prefix}_%02d_tie_*" $cluster] $tie]} {
-                        miss "spare [$inst getName] pin [$mterm getName] is not tied in its cluster"
-                        incr wrong
-                    }
-                } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-                    miss "spare [$inst getName] output [$mterm getName] drives a load"
-                    incr wrong
+                    if {[$net getBTerms] ne ""} { set driver port }
+                }
+                if {[$mterm getIoType] eq "INPUT" && ($driver eq "" || [string match ${spare_prefix}_*_tie_* $driver])} {
+                    miss "used spare [$inst getName] pin [$mterm getName] is not driven by logic"
+                } elseif {[$mterm getIoType] eq "OUTPUT" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+                    miss "used spare [$inst getName] output [$mterm getName] drives nothing"
                 }
             }
+            continue
         }
-        set held 0
-        foreach {kind flavour count} $spare_mix {
-            set master ${kind}_ASAP7_75t_$flavour
-            set found_count [expr {[dict exists $kinds $master] ? [dict get $kinds $master] : 0}]
-            incr held [expr {min($found_count, $count)}]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                set tie ""
+                if {$net ne "NULL"} {
+                    foreach pin [$net getITerms] {
+                        if {[$pin isOutputSignal]} { set tie [[$pin getInst] getName] }
+                    }
+                }
+                if {![string match $tie_pattern $tie]} {
+                    miss "spare [$inst getName] pin [$mterm getName] is not tied in its own cluster or group"
+                    incr wrong
+                }
+            } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                miss "spare [$inst getName] output [$mterm getName] drives a load"
+                incr wrong
+            }
         }
+    }
+    return [list $kinds $wrong $used_here]
+}
+
+# Spares of the wanted masters found, {master count ...} against the kinds
+proc held_of {wanted kinds} {
+    set held 0
+    foreach {master count} $wanted {
+        set found_count [expr {[dict exists $kinds $master] ? [dict get $kinds $master] : 0}]
+        incr held [expr {min($found_count, $count)}]
+    }
+    return $held
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    if {![llength $values]} { return 0.0 }
+    lindex $values [expr {[llength $values] / 2}]
+}
+
+if {$spares_wanted eq "none"} {
+    if {[dict size $clusters]} { miss "[dict size $clusters] spare clusters on a floorplan" }
+    if {[dict size $delay_groups]} { miss "[dict size $delay_groups] delay groups on a floorplan" }
+} elseif {!$is_placed} {
+    miss "spare cells are judged on a placed layout only"
+} elseif {[catch {read_spare_record} record]} {
+    miss "spare cells cannot be judged: $record"
+} else {
+    # Mixes of a full cluster and of one without flops
+    set mixes [dict create full {} gates {}]
+    foreach {kind flavour count} $spare_mix {
+        dict lappend mixes full ${kind}_ASAP7_75t_$flavour $count
+        if {![string match SDF* $kind]} { dict lappend mixes gates ${kind}_ASAP7_75t_$flavour $count }
+    }
+
+    # Clusters
+    set sites {}
+    set cluster_count 0
+    set spare_total 0
+    dict for {cluster fields} [dict get $record cluster] {
+        lassign $fields site_x site_y kind region
+        lappend sites [list $site_x $site_y]
+        set wanted [dict get $mixes $kind]
+        set mix_count [tcl::mathop::+ {*}[dict values $wanted]]
+        set cells [expr {[dict exists $clusters $cluster] ? [dict get $clusters $cluster] : {}}]
+        lassign [judge_spares $cells [format "${spare_prefix}_%02d_tie_*" $cluster] $site_x $site_y] kinds wrong used_here
+        set held [held_of $wanted $kinds]
         incr spare_total $held
         incr used_total $used_here
         if {$held == $mix_count && !$wrong && !$used_here} { incr cluster_count }
@@ -477,11 +513,83 @@ if {$spares_wanted eq "none"} {
             miss [format "spare cluster %02d at (%.1f %.1f) holds %d of %d spare cells" \
                 $cluster [um $site_x] [um $site_y] $held $mix_count]
         }
-        lappend checked [format "spare cluster %02d at (%.1f %.1f): %d of %d spare cells, %d used, %d left" \
-            $cluster [um $site_x] [um $site_y] $held $mix_count $used_here [expr {$held - $used_here}]]
+        lappend checked [format "spare cluster %02d at (%.1f %.1f), region %s, %s: %d of %d spare cells, %d used, %d left" \
+            $cluster [um $site_x] [um $site_y] $region $kind $held $mix_count $used_here [expr {$held - $used_here}]]
     }
     foreach cluster [dict keys $clusters] {
-        if {$cluster >= [llength $sites]} { miss "spare cluster $cluster has no site" }
+        if {![dict exists $record cluster $cluster]} { miss "spare cluster $cluster has no site" }
+    }
+
+    # Delay groups
+    set group_count 0
+    set delay_total 0
+    set wanted [list $spare_delay_cell $spare_delay_count]
+    dict for {group fields} [dict get $record delay] {
+        lassign $fields site_x site_y edge registers
+        set cells [expr {[dict exists $delay_groups $group] ? [dict get $delay_groups $group] : {}}]
+        lassign [judge_spares $cells [format "${spare_prefix}_delay_%02d_tie_*" $group] $site_x $site_y] kinds wrong used_here
+        set held [held_of $wanted $kinds]
+        incr delay_total $held
+        incr used_total $used_here
+        if {$held == $spare_delay_count && !$wrong && !$used_here} { incr group_count }
+        if {$held != $spare_delay_count} {
+            miss [format "delay group %02d at (%.1f %.1f) holds %d of %d delay cells" \
+                $group [um $site_x] [um $site_y] $held $spare_delay_count]
+        }
+    }
+    foreach group [dict keys $delay_groups] {
+        if {![dict exists $record delay $group]} { miss "delay group $group has no site" }
+    }
+
+    # Spare flops to the ungated tree. Before the tree the ungated registers
+    # hang on the clock port's net, after it on the leaves of the ungated tree.
+    set ungated [bucket_map [ungated_registers $block] [expr {round(10 * $dbu)}]]
+    set distances {}
+    set beyond 0
+    dict for {cluster cells} $clusters {
+        foreach inst $cells {
+            if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $spares_used [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            set distance [um [lindex [nearest_in $ungated $x $y [expr {100 * $dbu}]] 0]]
+            lappend distances $distance
+            if {$distance > $spare_flop_reach} {
+                miss [format "spare flop %s lies %.1f um from the nearest ungated register, over %.0f um" \
+                    [$inst getName] $distance $spare_flop_reach]
+                incr beyond
+            }
+        }
+    }
+    if {[llength $distances]} {
+        lappend checked [format "spare flops: %d, ungated register within %.1f um (median %.1f um, bound %.0f um)" \
+            [llength $distances] [tcl::mathfunc::max {*}$distances] [median $distances] $spare_flop_reach]
+    }
+
+    # Port registers to the nearest free spare delay cell, by edge
+    set delays {}
+    foreach inst [concat {*}[dict values $clusters] {*}[dict values $delay_groups]] {
+        if {[[$inst getMaster] getName] ne $spare_delay_cell || [dict exists $spares_used [$inst getName]]} continue
+        lappend delays $inst
+    }
+    set delay_map [bucket_map $delays [expr {round(10 * $dbu)}]]
+    set by_edge [dict create]
+    set beyond 0
+    dict for {inst edge} [port_registers $block] {
+        lassign [$inst getLocation] x y
+        set distance [um [lindex [nearest_in $delay_map $x $y [expr {100 * $dbu}]] 0]]
+        dict lappend by_edge $edge $distance
+        if {$distance > $spare_delay_reach} {
+            incr beyond
+            if {$beyond <= 10} {
+                miss [format "port register %s (%s) lies %.1f um from the nearest spare delay cell, over %.0f um" \
+                    [$inst getName] $edge $distance $spare_delay_reach]
+            }
+        }
+    }
+    if {$beyond > 10} { miss "[expr {$beyond - 10}] more port registers lie beyond $spare_delay_reach um of a spare delay cell" }
+    foreach edge [lsort [dict keys $by_edge]] {
+        set values [dict get $by_edge $edge]
+        lappend checked [format "port registers of the %-5s edge: %4d, spare delay cell within %.1f um (median %.1f um, bound %.0f um)" \
+            $edge [llength $values] [tcl::mathfunc::max {*}$values] [median $values] $spare_delay_reach]
     }
 
     # Reach of each unit: the centroid's nearest cluster and the share of its
@@ -524,7 +632,8 @@ if {$spares_wanted eq "none"} {
             miss [format "unit %s has no spare cluster within %.0f um of its centroid (%.1f um)" $unit $spare_reach [um $centre]]
         }
     }
-    lappend checked "spares: $cluster_count of [llength $sites] clusters whole, $spare_total spare cells, $used_total used, [expr {$spare_total - $used_total}] left"
+    lappend checked "spares: $cluster_count of [dict size [dict get $record cluster]] clusters whole, $spare_total spare cells, $used_total used in all"
+    lappend checked "delay groups: $group_count of [dict size [dict get $record delay]] whole, $delay_total delay cells"
     if {$used_total != [dict size $spares_used]} {
         miss "$used_total spares found in use, [dict size $spares_used] listed"
     }

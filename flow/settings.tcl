@@ -130,14 +130,20 @@ set scan_fanout      32
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
-# Clusters sit on a grid of 7 by 4 over the core, moved off the macros, so
-# that every placed cell has one within about 30 um. Each holds the mix
-# below (master, flavour, count), derived in section 12 of the plan
-# (doc/plan.rst).
-set spare_prefix   spare
-set spare_grid     {7 4}
-set spare_reach    30.0
-set spare_merge    12.0
+# One cluster for each region of the grid below that holds logic, at the
+# density-weighted centre of its cells, with the mix below (master, flavour,
+# count). A cluster carries its flops only where a spot within the shift of
+# that centre lies within the site reach of an ungated register. The site
+# reach is the flop reach less the 5 um that legalization spreads a cluster.
+# Derived in section 12 of the plan (doc/plan.rst).
+set spare_prefix       spare
+set spare_grid         {7 4}
+set spare_region_cells 150
+set spare_flop_reach   20.0
+set spare_site_reach   15.0
+set spare_site_shift   20.0
+set spare_reach        30.0
+set spare_merge        12.0
 set spare_mix {
     INVx2    L   3    BUFx2    L   2    HB1xp67  L   2
     NAND2x1  L   3    NOR2x1   L   3
@@ -145,8 +151,17 @@ set spare_mix {
     AO21x1   L   1    AO21x1   SL  1    OA21x2   L   2
     AO22x1   L   2    XOR2x1   L   1    SDFHx1   L   2
 }
-set spare_tie      TIELOx1_ASAP7_75t_L
-set spare_tie_load 25
+set spare_tie          TIELOx1_ASAP7_75t_L
+set spare_tie_load     25
+
+# Delay groups beside the registers that signal inputs feed, through at most
+# one gate besides buffers. Each group holds the delay cells below and a tie
+# of its own.
+set spare_delay_cell   HB1xp67_ASAP7_75t_L
+set spare_delay_count  2
+set spare_delay_depth  1
+set spare_delay_radius 8.0
+set spare_delay_reach  12.0
 
 # -----------------------------------------------------------------------------
 # Placement

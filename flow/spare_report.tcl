@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # spare_report.tcl
-# Spare cells with master, location and nearest unit
+# Spare cells, their clock leaves and the port delay groups
 # -----------------------------------------------------------------------------
 
 # Port budgets follow the built tree.
@@ -55,7 +55,9 @@ proc nearest_unit {x y} {
 # Report
 # -----------------------------------------------------------------------------
 set clusters [spare_cells $block]
+set delay_groups [delay_cells $block]
 if {![dict size $clusters]} { error "spare_report: no spare cells in $flow_dir/6_final.def" }
+set record [read_spare_record]
 
 # A metal-only ECO lists the spares that it wired, with their function.
 set used [dict create]
@@ -71,22 +73,49 @@ set report [open $::env(SPARE_REPORT) w]
 puts $report "# Spare cells of brickwork_l1d, written by flow/spare_report.tcl from $flow_dir/6_final.def"
 puts $report "# Locations are the lower-left corners in um. Gates and ties are dont_touch in the database."
 puts $report "# The nearest unit is that of the nearest register, since the flat netlist names no gate by unit."
-puts $report [format "%-26s %-22s %9s %9s  %-18s %8s  %s" cell master x_um y_um nearest_unit unit_um use]
+
+# -----------------------------------------------------------------------------
+# Sites
+# -----------------------------------------------------------------------------
+puts $report ""
+puts $report "# Cluster sites from global placement: density-weighted centre of the region's"
+puts $report "# cells, off the macros; a gates cluster has no ungated register within reach."
+puts $report [format "%-8s %9s %9s  %-7s %-6s" cluster x_um y_um region kind]
+dict for {cluster fields} [dict get $record cluster] {
+    lassign $fields x y kind region
+    puts $report [format "%02d       %9.1f %9.1f  %-7s %-6s" $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] $region $kind]
+}
+puts $report ""
+puts $report "# Delay groups: each at the port register that covers most others within"
+puts $report [format "# %.0f um, with the edge of its port and the port registers it covered" $spare_delay_radius]
+puts $report [format "%-8s %9s %9s  %-6s %9s" group x_um y_um edge registers]
+dict for {group fields} [dict get $record delay] {
+    lassign $fields x y edge registers
+    puts $report [format "%02d       %9.1f %9.1f  %-6s %9d" $group [expr {$x / $dbu}] [expr {$y / $dbu}] $edge $registers]
+}
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+puts $report ""
+puts $report [format "%-28s %-22s %9s %9s  %-18s %8s  %s" cell master x_um y_um nearest_unit unit_um use]
 set by_master [dict create]
-set used_by_cluster [dict create]
+set used_by_group [dict create]
 set total 0
-foreach cluster [lsort -integer [dict keys $clusters]] {
-    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $clusters $cluster]] {
-        set master [[$inst getMaster] getName]
-        lassign [$inst getLocation] x y
-        lassign [nearest_unit $x $y] unit distance
-        set use [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : "free"}]
-        if {$master eq $spare_tie} { set use tie }
-        puts $report [format "%-26s %-22s %9.3f %9.3f  %-18s %8.1f  %s" \
-            [$inst getName] $master [expr {$x / $dbu}] [expr {$y / $dbu}] $unit [expr {$distance / $dbu}] $use]
-        if {$use ni {free tie}} { dict incr used_by_cluster $cluster }
-        dict incr by_master $master
-        incr total
+foreach {kind groups} [list cluster $clusters delay $delay_groups] {
+    foreach number [lsort -integer [dict keys $groups]] {
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $groups $number]] {
+            set master [[$inst getMaster] getName]
+            lassign [$inst getLocation] x y
+            lassign [nearest_unit $x $y] unit distance
+            set use [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : "free"}]
+            if {$master eq $spare_tie} { set use tie }
+            puts $report [format "%-28s %-22s %9.3f %9.3f  %-18s %8.1f  %s" \
+                [$inst getName] $master [expr {$x / $dbu}] [expr {$y / $dbu}] $unit [expr {$distance / $dbu}] $use]
+            if {$use ni {free tie}} { dict incr used_by_group "$kind $number" }
+            dict incr by_master $master
+            incr total
+        }
     }
 }
 # -----------------------------------------------------------------------------
@@ -132,8 +161,9 @@ proc leaf_arrival {driver} {
 
 puts $report ""
 puts $report "# Spare flops with the nearest leaf of the ungated clock tree: the distance"
-puts $report "# to its nearest sink and the leaf's late arrival at SS"
-puts $report [format "%-26s %-30s %7s %9s %6s" cell leaf_net sink_um arrival_ps sinks]
+puts $report [format "# to its nearest sink, held to %.0f um, and the leaf's late arrival at SS" $spare_flop_reach]
+puts $report [format "%-28s %-30s %7s %9s %6s" cell leaf_net sink_um arrival_ps sinks]
+set distances {}
 foreach cluster [lsort -integer [dict keys $clusters]] {
     foreach inst [dict get $clusters $cluster] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -141,15 +171,47 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
         set best inf
         foreach leaf $leaves {
             foreach sink [lindex $leaf 2] {
+                if {[string match ${spare_prefix}_* [$sink getName]]} continue
                 lassign [$sink getLocation] sink_x sink_y
                 set distance [expr {hypot($sink_x - $x, $sink_y - $y)}]
                 if {$distance < $best} { set best $distance; set nearest $leaf }
             }
         }
         lassign $nearest net driver sinks
-        puts $report [format "%-26s %-30s %7.1f %9.1f %6d" [$inst getName] [$net getName] \
+        lappend distances [expr {$best / $dbu}]
+        puts $report [format "%-28s %-30s %7.1f %9.1f %6d" [$inst getName] [$net getName] \
             [expr {$best / $dbu}] [leaf_arrival $driver] [llength $sinks]]
     }
+}
+set distances [lsort -real $distances]
+puts $report [format "# %d spare flops: median %.1f um, worst %.1f um" \
+    [llength $distances] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
+
+# -----------------------------------------------------------------------------
+# Port registers and delay cells
+# -----------------------------------------------------------------------------
+# Every free spare delay cell counts, those of the clusters too.
+set delays {}
+foreach inst [concat {*}[dict values $clusters] {*}[dict values $delay_groups]] {
+    if {[[$inst getMaster] getName] ne $spare_delay_cell || [dict exists $used [$inst getName]]} continue
+    lappend delays $inst
+}
+set delay_map [bucket_map $delays [expr {round(10 * $dbu)}]]
+set by_edge [dict create]
+dict for {inst edge} [port_registers $block] {
+    lassign [$inst getLocation] x y
+    lassign [nearest_in $delay_map $x $y [expr {100 * $dbu}]] distance cell
+    dict lappend by_edge $edge [list [expr {$distance / $dbu}] [$inst getName] [expr {$cell eq "" ? "none" : [$cell getName]}]]
+}
+puts $report ""
+puts $report "# Registers that signal inputs feed, by the edge of their port, with the"
+puts $report [format "# distance to the nearest free spare delay cell, held to %.0f um" $spare_delay_reach]
+puts $report [format "%-6s %9s %9s %9s  %s" edge registers median_um worst_um "worst register and its delay cell"]
+foreach edge [lsort [dict keys $by_edge]] {
+    set rows [lsort -real -index 0 [dict get $by_edge $edge]]
+    lassign [lindex $rows end] worst register cell
+    puts $report [format "%-6s %9d %9.1f %9.1f  %s %s" $edge [llength $rows] \
+        [lindex $rows [expr {[llength $rows] / 2}] 0] $worst $register $cell]
 }
 
 puts $report ""
@@ -160,19 +222,23 @@ dict for {master count} $by_master {
 puts $report [format "%-22s %5d" total $total]
 
 puts $report ""
-puts $report "# Spares used by a metal-only ECO, by cluster, and those left (ties aside)"
+puts $report "# Spares used by a metal-only ECO, by cluster and delay group, and those"
+puts $report "# left (ties aside)"
 set used_total 0
 set gates_total 0
-foreach cluster [lsort -integer [dict keys $clusters]] {
-    set gates 0
-    foreach inst [dict get $clusters $cluster] {
-        if {[[$inst getMaster] getName] ne $spare_tie} { incr gates }
+foreach {kind groups} [list cluster $clusters delay $delay_groups] {
+    foreach number [lsort -integer [dict keys $groups]] {
+        set gates 0
+        foreach inst [dict get $groups $number] {
+            if {[[$inst getMaster] getName] ne $spare_tie} { incr gates }
+        }
+        set taken [expr {[dict exists $used_by_group "$kind $number"] ? [dict get $used_by_group "$kind $number"] : 0}]
+        incr used_total $taken
+        incr gates_total $gates
+        puts $report [format "%-7s %02d  used %3d  left %3d" $kind $number $taken [expr {$gates - $taken}]]
     }
-    set taken [expr {[dict exists $used_by_cluster $cluster] ? [dict get $used_by_cluster $cluster] : 0}]
-    incr used_total $taken
-    incr gates_total $gates
-    puts $report [format "cluster %02d  used %3d  left %3d" $cluster $taken [expr {$gates - $taken}]]
 }
 puts $report [format "all         used %3d  left %3d" $used_total [expr {$gates_total - $used_total}]]
 close $report
-puts "spare_report: $total cells in [dict size $clusters] clusters, written to $::env(SPARE_REPORT)"
+puts "spare_report: $total cells in [dict size $clusters] clusters and [dict size $delay_groups] delay groups,\
+ written to $::env(SPARE_REPORT)"
