@@ -271,7 +271,7 @@ check_views:
 	    $(foreach mode,func func_1100mhz shift,$(mode):$(VIEWS_DIR)/$(DESIGN)_$(mode)_slow.lib:$(VIEWS_DIR)/$(DESIGN)_$(mode)_fast.lib) \
 	    --constant scan_en --pins-def $(RELEASED_PINS) | tee $(FLOW_DIR)/reports/check_views.rpt
 
-SPARE_CLOSE_UP ?= 208 12 232 32
+SPARE_CLOSE_UP ?= 118 0 142 20
 
 # -----------------------------------------------------------------------------
 # Checks and picture of the placed design

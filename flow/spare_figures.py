@@ -62,7 +62,7 @@ def main():
     counts = {}
     for line in open(report):
         words = line.split()
-        if len(words) >= 2 and re.match(r"spare_\d+_", words[0]) and "_ASAP7_" in words[1]:
+        if len(words) >= 2 and re.match(r"spare_(delay_)?\d+_", words[0]) and "_ASAP7_" in words[1]:
             counts[words[1]] = counts.get(words[1], 0) + 1
     if not counts:
         sys.exit(f"spare_figures: FAIL no spare cell in {report}")
