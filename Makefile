@@ -44,7 +44,8 @@ signoff: final views
 	signoff run $(CONFIG_1200) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full_1200mhz
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) final_report timing_classes check_floorplan check_final clock_report bus_report bus_build hold_report \
-	    reset_report port_report layer_use scan-shift reset-x netlist-latency netlist-latency-synth check_views
+	    reset_report port_report layer_use scan-shift reset-x netlist-latency netlist-latency-synth check_views \
+	    equiv_final
 
 # Outline and pins of release 2.1, which release 3.0 keeps: its layout is
 # rebuilt at its commit in a clone, and the pins are taken from its DEF.

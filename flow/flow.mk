@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final final_report timing_classes check_final picture_spares spare_figures views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
+.PHONY: synth floorplan place cts route final final_report timing_classes equiv_final check_final picture_spares spare_figures views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -278,6 +278,11 @@ SPARE_CLOSE_UP ?= 118 0 142 20
 # -----------------------------------------------------------------------------
 equiv: $(FLOW_DIR)/3_place.odb
 	$(call run,equiv,$(EQUIVALENCE) $(FLOW_DIR)/equiv $(FLOW_DIR)/3_place.v $(FLOW_DIR)/synth/stages $(THREADS) $(RTL_FILES))
+
+# The routed netlist, whose clock gates the tree builder copied
+equiv_final: $(FLOW_DIR)/6_final.odb
+	$(call run,equiv_final,CLONED_GATES=allow $(EQUIVALENCE) $(FLOW_DIR)/equiv_final $(FLOW_DIR)/6_final.v \
+	    $(FLOW_DIR)/synth/stages $(THREADS) $(RTL_FILES))
 
 check_floorplan: $(FLOW_DIR)/3_place.odb
 	LAYOUT_DEF=$(FLOW_DIR)/2_floorplan.def SPARES=none $(LAYOUT) flow/check_floorplan.tcl
