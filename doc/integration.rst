@@ -17,73 +17,43 @@ forward, register port, clock, reset and scan are on the south. The block
 is meant to be placed unrotated (R0), so that each group of ports faces its
 neighbour. Ports, registers and behaviour are specified in the interface
 specification, and the floorplan, clocking and spare cells in the plan.
-These notes describe release 2.1, a metal-only change of release 2.0 that
-adds ``CONTROL`` bit 2, notice filter off, built from 2.0's spare cells.
-Release 2.0 was laid out again from its own RTL with spare cells and
-replaced release 1.1 in the parent without a change to the parent's
-floorplan.
+These notes describe release 3.0, the 1.2 GHz grade: the function of
+release 2.1 (``CONTROL`` bits 0 to 2) in the RTL, laid out again and closed
+at 833 ps, and signed off on the same layout at 909 ps as well.
 
-1.1 Replacing release 2.0 by release 2.1
+1.1 Replacing release 2.1 by release 3.0
 ----------------------------------------
 
-Release 2.1 keeps every cell of release 2.0 with its master and place, the
-fill, the die, the core, the signal pins and their order, the supply
-straps, the clock tree's cells and the layers V7, M8, V8 and M9 (the frozen
-check of its sign-off configuration against 2.0's final layout). Only the
-wiring on M1 to M7 and the vias V1 to V6 change, on 41 nets, so a respin
-needs new masks for those layers only. A parent keeps its floorplan, its
-placement of the block, its pin access and its power connection, and reads
-the items below again.
+Release 3.0 keeps the die, the core, the signal pins (name, layer, shape
+and place) and their order, the port budgets in picoseconds, the layers,
+the function and every cycle count of release 2.1. The views check
+compares every signal pin of the 3.0 abstract with the 2.1 layout (0 of
+2,562 differ), and the sign-off command's frozen check holds ports, pins,
+pin order and outline to it at both grades. A parent keeps its floorplan,
+its placement of the block, its pin access and its power connection, and
+reads the items below again, because the block is a new layout.
 
 ==============================  ==============================================
 Item                            Why it must be read again
 ==============================  ==============================================
-timing views (each mode,        ``reg_wdata[2]`` gains setup and hold arcs,
-SS and FF)                      and the arcs of the register port change
-netlist and parasitics          14 spares wired, 41 nets routed again
-abstract (LEF)                  same pins, obstructions of the new wiring
-layout (GDS)                    new wiring on M1 to M7
-spare-cell report               14 spares marked as used, 688 left
+timing views (each mode and     new layout; ``func`` views at 833 ps and at
+grade, SS and FF)               909 ps; clock insertion 21 ps later at SS
+netlist and parasitics          new placement, tree, hold cells and spares
+abstract (LEF)                  same pins, new obstructions
+layout (GDS)                    new layout on M1 to M9
+spare-cell report               22 clusters and 71 delay groups, none used
+power                           higher at 1.2 GHz (section 5)
 ==============================  ==============================================
 
-Software sees a new bit (interface specification, section 9.4), and
-``reg_wdata[2]`` is read from release 2.1 on, so it must be driven like the
-other register port inputs.
-
-1.2 Replacing release 1.1 by release 2.0
-----------------------------------------
-
-Release 2.0 keeps the die, the core, the signal pins (name, layer, shape
-and place) and their order, and the supply straps of release 1.1. The views
-check compares every signal pin of the 2.0 abstract with the 1.1 layout,
-and the sign-off command's frozen check holds ports, pins, pin order and
-outline to it. A parent keeps its floorplan, its placement of the block,
-its pin access and its power connection. It must read the items below
-again, because the cells, the tree and the wiring inside the block are new.
-
-==============================  ==============================================
-Item                            Why it must be read again
-==============================  ==============================================
-timing views (each mode,        clock-to-output, setup and hold arcs of every
-SS and FF)                      port change with the new tree and paths
-clock insertion delay           see section 2.1, 6 to 10 ps later than 1.1
-netlist and parasitics          new cells, spares included, and new wiring
-abstract (LEF)                  same pins, new obstructions of the wiring
-layout (GDS)                    new base layers and wiring
-spare-cell report               new view, for fixes in metal only
-==============================  ==============================================
-
-The function is that of release 1.1. CONTROL bit 1, filter off, is in the
-RTL and no longer an ECO, so software sees no change.
+Releases 2.1 and earlier were built for 1.1 GHz only. A part that runs at
+1.2 GHz must carry release 3.0.
 
 2 Views
 =======
 
-``make views`` writes the hand-off views of release 2.0 into
-``build/flow/views`` from the final database, and ``make eco_views`` those of
-release 2.1 into ``build/eco/final/views`` from the ECO's database, with the
-same files; ``make check_views`` and ``make eco_check_views`` check them, the
-second against 2.0's pins. The files are listed below.
+``make views`` writes the hand-off views into ``build/flow/views`` from the
+final database, and ``make check_views`` checks them against each other,
+the netlist and release 2.1's pins. The files are listed below.
 
 ==================================  ==========================================
 File                                Content
@@ -93,19 +63,24 @@ File                                Content
                                     M1 to M9
 ``brickwork_l1d.v``                 final netlist, with scan and hold cells
 ``brickwork_l1d.spef``              parasitics of the final layout
-``brickwork_l1d_func_slow.lib``     timing view, ``func``, SS 0.63 V 100 C
-``brickwork_l1d_func_fast.lib``     timing view, ``func``, FF
+``brickwork_l1d_func_slow.lib``     timing view, ``func`` at 833 ps, SS
+                                    0.63 V 100 C
+``brickwork_l1d_func_fast.lib``     timing view, ``func`` at 833 ps, FF
+``brickwork_l1d_func_1100mhz_*``    the same at 909 ps: ``_slow.lib``,
+                                    ``_fast.lib`` and ``.sdc``
 ``brickwork_l1d_shift_slow.lib``    timing view, ``shift``, SS 0.63 V 100 C
 ``brickwork_l1d_shift_fast.lib``    timing view, ``shift``, FF
-``brickwork_l1d_func.sdc``          block constraints of ``func``, written
+``brickwork_l1d_func.sdc``          block constraints of ``func`` at 833 ps,
+                                    written
                                     with each port budget's reference
                                     register named
 ``brickwork_l1d_shift.sdc``         block constraints of ``shift``
-``brickwork_l1d_spares.rpt``        spare cells: name, master, location,
-                                    nearest unit and use, for each spare
-                                    flop the nearest leaf of the ungated
-                                    tree, and the spares used and left by
-                                    cluster
+``brickwork_l1d_spares.rpt``        spare cells: sites, name, master,
+                                    location, nearest unit and use, for
+                                    each spare flop the nearest leaf of the
+                                    ungated tree, the delay cells beside
+                                    the port registers by edge, and the
+                                    spares used and left
 ==================================  ==========================================
 
 2.1 Timing views
@@ -120,19 +95,19 @@ view to be below the slow view's.
 The views include the block's clock tree. Clock-to-output arcs run from the
 ``clk`` pin through the tree to the port, and the setup and hold arcs of the
 inputs allow for it. The insertion delay that the views state is given below
-for the sharpest clock edge in their tables.
+for the sharpest clock edge in their tables. The two grades share one tree,
+so their views state the same insertion.
 
 =========  ===================  ===================
-Corner     Release 2.0 (ps)     Release 1.1 (ps)
+Corner     Release 3.0 (ps)     Release 2.0 (ps)
            early / late         early / late
 =========  ===================  ===================
-SS         255.27 / 334.94      243.24 / 325.46
-FF         155.44 / 209.63      151.68 / 203.25
+SS         265.41 / 355.99      255.27 / 334.94
+FF         161.85 / 222.27      155.44 / 209.63
 =========  ===================  ===================
 
-Both releases' views are written on parasitics extracted as sign-off
-extracts them. The 2.0 tree is built anew over the spare cells and the
-repair of a new placement, and is 6 to 12 ps later.
+The 3.0 tree is 13 to 21 ps later than 2.0's, which release 2.1 kept. A
+parent that balanced its tree to 2.1's views must balance it again.
 
 The macros' own timing views are typical only and are derated by 10% in the
 block's constraints, so every figure that passes through a macro is an
@@ -164,11 +139,12 @@ driven. ``reg_wdata[1]`` is read from release 1.1 on and ``reg_wdata[2]``
 from release 2.1 on, so both must be driven like the other register port
 inputs.
 
-The block holds 27 clusters of spare cells (design plan, section 12), tied
-and unconnected at their outputs, of which release 2.1 uses 14 in clusters
-00, 02, 03 and 07. A later fix in metal only may connect them
-to any net of the block, so the parent should not rely on the block's
-internal timing or cell count beyond the views of the release it reads.
+The block holds 22 clusters of spare cells and 71 groups of two spare
+delay cells beside the port registers (design plan, section 12), tied and
+unconnected at their outputs, none of them used. A later fix in metal only
+may connect them to any net of the block, so the parent should not rely on
+the block's internal timing or cell count beyond the views of the release
+it reads.
 
 Software that turns the region filter off writes 2 to CONTROL, and writes 3
 rather than 1 to force one full invalidate while keeping the filter off.
@@ -190,27 +166,28 @@ block's port registers, which the timing views already include.
 Each port group is timed against the external delay of the interface
 specification, section 12, counted from the mean arrival at the block's
 registers, with a minimum delay of 0. The written SDC names the register
-that stands for the mean. The worst slack of each group on the release 2.0
-layout F10 is listed below, from the port report of run W8, with parasitics
-extracted as sign-off extracts them, in the ``func`` mode.
+that stands for the mean. The worst slack of each group on layout F12 at
+833 ps is listed below, from the port report of the release 3.0 layout,
+with parasitics extracted as sign-off extracts them, in the ``func`` mode.
+At 909 ps every setup figure is 76 ps larger and hold is the same.
 
 ======  =========  =====  ========  ========  =======
 Edge    Direction  Ports  External  Setup SS  Hold FF
                           (ps)      (ps)      (ps)
 ======  =========  =====  ========  ========  =======
-west    in         699    365       +66.9     +6.1
-west    out        1      365       +170.7    +88.9
-east    out        523    410       +175.4    +37.7
-north   in         557    500       +48.9     +6.2
-north   out        627    500       +101.8    +25.1
-south   in         51     455       +108.4    +6.1
-south   out        70     455       +148.5    +40.3
+west    in         699    365       +52.5     +10.2
+west    out        1      365       +184.4    +73.4
+east    out        523    410       +118.9    +28.8
+north   in         557    500       +15.4     +10.5
+north   out        627    500       +85.6     +11.8
+south   in         51     455       +38.7     +14.8
+south   out        70     455       +79.3     +13.7
 ======  =========  =====  ========  ========  =======
 
-The north inputs hold the block's worst setup path (``l2_link_ack`` to the
-link state). Inputs meet hold by padding inside the block, so a parent that
-keeps each neighbour's launch at or after the block's mean arrival needs no
-hold cells at these ports.
+The north inputs hold the block's worst setup path (``l2_fill_valid`` to
+the enable of a fill slot's clock gate). Inputs meet hold by padding inside
+the block, so a parent that keeps each neighbour's launch at or after the
+block's mean arrival needs no hold cells at these ports.
 
 4.2 Reset and scan
 ------------------
@@ -226,26 +203,30 @@ have an inverting output, so a chain inverts once for each flop.
 
 ``VDD`` and ``VSS`` are vertical M9 straps 1.6 um wide over the whole
 height of the core, each net's straps 10.8 um apart and between the other's.
-The parent connects them on M9. The block's static drop, fed at these
-straps, is 1.01% on VDD and 1.15% on VSS of 0.70 V at the typical corner
-(run W8 on the release 2.0 layout, with the macro powers of the
-specification, an estimate). The drop of the parent's grid to these straps
-adds to it, so the parent must stay within 1.99% on VDD and 1.85% on VSS to
-keep the whole within the specification's 3%. The block draws 157.7 mW at
-the typical corner on the sustained workload (run W8), of which 135.0 mW is
-the macros' estimate. The spare cells leak 1.4 uW of it.
+The parent connects them on M9. At 1.2 GHz the block's static drop, fed at
+these straps, is 1.11% on VDD and 1.26% on VSS of 0.70 V at the typical
+corner (run W10 on layout F12, with the macro powers of the grade's limits,
+an estimate). The drop of the parent's grid to these straps adds to it, so
+the parent must stay within 1.89% on VDD and 1.74% on VSS to keep the whole
+within the specification's 3%. The block draws 172.5 mW at the typical
+corner on the sustained workload at 833 ps (run W10), of which 81.6 mW is
+the macros' Liberty power, 66.0 mW the limits' macro estimate and 24.9 mW
+the logic. At 1.1 GHz the same layout draws 157.8 mW and drops 1.01% on
+VDD and 1.16% on VSS (run W10 at 909 ps). The spare cells leak 1.2 uW.
 
 6 Hold at the parent
 ====================
 
-Release 2.0 leaves a hold margin of 6 ps inside the block, as release 1.1
-did. Every endpoint reads at least +6.04 ps of hold slack at FF, +8.8 ps at
-TT and +9.6 ps at SS, in both modes (run W8). The flat timing of a parent
-reads hold inside a block of this kind 4 to 6 ps worse than the block
-alone, because the parent's clock tree and its extraction of the block's
-clock pin differ from the block's own, and the block is placed 228 times,
-so the margin is kept in the block rather than left to the parent. The flow
-closes it on parasitics extracted as sign-off extracts them.
+Release 3.0 leaves a hold margin of 10 ps inside the block, against the
+6 ps of releases 2.1 and earlier. Every endpoint reads at least +10.0 ps of
+hold slack at FF, +14.3 ps at TT and +16.0 ps at SS, in both modes. The
+flat timing of a parent reads hold inside a block of this kind 4 to 6 ps
+worse than the block alone, because the parent's clock tree and its
+extraction of the block's clock pin differ from the block's own, and the
+block is placed 228 times, so 6 ps is kept in the block for the parent, and
+the 4 ps above it for later changes in metal only that move a clock
+arrival. The flow closes it on parasitics extracted as sign-off extracts
+them.
 
 Hold at the ports depends on the parent's clock arrival at ``clk`` relative
 to its neighbours' launching registers, and is checked at the parent with
@@ -261,6 +242,6 @@ The views carry the limits of the sign-off that they come from:
 * The macros have no power views, so the block's power and IR drop use the
   macro powers of the specification and are estimates.
 * The DRC deck of the sign-off command ran on windows that it drew, not on
-  the whole die (99 of 493 windows in run W8).
+  the whole die (99 of 493 windows in run W10).
 * The views were checked against each other and the netlist, and were not
   read by a parent design.

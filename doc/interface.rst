@@ -42,8 +42,9 @@ Region          [47:12]    36 bits, the 4 KB region named by notices
 2.1 Clock
 ---------
 
-The block has one clock, ``clk``, at 909 ps in the functional mode and 10 ns in
-the scan shift mode. Every port is sampled and driven on the rising edge.
+The block has one clock, ``clk``, at 833 ps (1.2 GHz) in the functional mode
+and 10 ns in the scan shift mode. The same block also runs at 909 ps
+(1.1 GHz) with every figure below unchanged in cycles. Every port is sampled and driven on the rising edge.
 There is no asynchronous input.
 
 2.2 Reset
@@ -93,7 +94,8 @@ Notice forward              ``ntc_in`` sampled to ``ntc_out``      exactly 3
 Notice visible              least gap from a notice to an          at most 6
                             acquire that always invalidates it
 Acquire                     acceptance to completion sampled       at most 140
-Load hit bandwidth          64 bytes a cycle at 909 ps             70.4 GB/s
+Load hit bandwidth          64 bytes a cycle at 833 ps (909 ps)    76.8 GB/s
+                                                                   (70.4 GB/s)
 ==========================  =====================================  ==========
 
 3 Ports
@@ -621,17 +623,17 @@ is accepted and served normally.
 Each port is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 5 fF.
 External delays are counted from the mean clock arrival at the registers.
 Inside the block each input and output path has the budget given below, which
-is 909 ps less 27 ps of setup uncertainty less the external delay, before the
-5% derate and the register's setup.
+is 833 ps less 27 ps of setup uncertainty less the external delay, before the
+5% derate and the register's setup. Each is 76 ps longer at 909 ps.
 
 =========================  ============  =============
 Ports                      External      Inside block
 =========================  ============  =============
-``req_`` (west)            365 ps        517 ps
-``rsp_`` (east)            410 ps        472 ps
-``l2_``, ``ntc_in_``       500 ps        382 ps
-``ntc_out_``, ``reg_``     455 ps        427 ps
-``rst_n``                  455 ps        427 ps
+``req_`` (west)            365 ps        441 ps
+``rsp_`` (east)            410 ps        396 ps
+``l2_``, ``ntc_in_``       500 ps        306 ps
+``ntc_out_``, ``reg_``     455 ps        351 ps
+``rst_n``                  455 ps        351 ps
 =========================  ============  =============
 
 ``req_ready`` leaves a register, gated only by the reset register, and is held

@@ -429,8 +429,11 @@ path.
 
 Hold is repaired after the clock tree (by the setup repair, which mends
 hold as well), after global routing with a 2 ps margin, and in two rounds
-on the routed database with a 6 ps margin at SS, TT and FF, with the kit's
-HB delay cells allowed. Each round reads parasitics extracted as sign-off
+on the routed database with a 10 ps margin at SS, TT and FF, with the kit's
+HB delay cells allowed. The goal is 6 ps, the room that a parent's flat
+timing takes, and the 4 ps above it is kept for later metal-only changes.
+The port buffers are held while delay cells pad hold, so that repair pads
+behind them rather than turning them into delay cells. Each round reads parasitics extracted as sign-off
 extracts them, since the layout tool's own extraction read hold at FF up
 to 3 ps higher, and mends slew before it pads hold.
 Only the ends that miss the margin are padded. In each round the fill is
@@ -444,7 +447,8 @@ Layout F8 holds 2,226 hold cells, against 10,956 on F7. They are broken
 down by cause in the run record of the hold repair, where most of the rest are port
 inputs into registers clocked after the mean. Release 2.0's layout F10
 holds 2,915, because the 6 ps margin is now closed at every corner on
-sign-off's extraction (record of the release 2.0 respin).
+sign-off's extraction (record of the release 2.0 respin). Release 3.0's
+layout F12 holds 4,873 for the 10 ps margin (record of release 3.0).
 
 8.3 Threshold voltage
 ---------------------
@@ -681,54 +685,56 @@ from edge 4 to edge 5 is the longest wide hop and has 806 ps before derate.
 10.1 Routed slack by stage
 --------------------------
 
-The worst slack of each stage on layout F8 is listed below, as
+The worst slack of each stage on layout F12 at 833 ps is listed below, as
 ``make bus_report`` (``flow/bus_report.tcl``) reports it from the flow's own
 extraction: setup at SS and hold at FF, in the ``func`` mode, with the
 derates and uncertainties of the constraints. A stage runs from the
 registers, macro pins or ports of its first station to those of the next.
 The bank address (the data macros' ``addr_in``, ``ce_in`` and ``we_in``) and
 the region copies' address are timed from every start that reaches the macro
-pins. The sign-off command's slack check reads +36.5 ps of setup and +3.2 ps
-of hold as the worst slack of the same layout.
+pins. The sign-off command's slack check reads +13.5 ps of setup and +9.71 ps
+of hold as the worst slack of the same layout (run W10).
 
 =============================  =======================================  ======  =========  ========
 Bus                            Stage                                    Ends    Setup      Hold
                                                                                 (ps)       (ps)
 =============================  =======================================  ======  =========  ========
-store data and mask            port to request register                 576     +147.9     +7.2
-store data and mask            request register to station              576     +500.9     +6.5
-store data and mask            station to pair channel                  576     +660.6     +6.2
-store data and mask            pair channel to macros                   1,024   +306.7     +13.6
-fill data                      fill slot to macros                      1,024   +444.5     +6.4
-fill response                  fill slot to column read register        512     +604.1     +7.9
-read data                      macros to column read register           512     +547.6     +140.3
-read data                      column read register to crossbar input   513     +472.5     +7.3
-read data                      crossbar input to crossbar output        513     +245.1     +17.7
-read data                      crossbar output to response register     512     +674.7     +6.4
-read data                      response register to port                512     +271.1     +24.9
-lane selects and response tag  request register to crossbar             128     +601.3     +7.6
-L2 request                     queue to port                            626     +169.0     +21.0
-bank address and enables       to the data macros                       160     +180.8     +19.4
-walk indices                   tag macros to walk                       570     +129.6     +149.4
-walk indices                   to the region copies                     32      +281.1     +22.2
-notice forward                 port to first register                   37      +144.2     +11.7
-notice forward                 first to second register                 37      +553.8     +24.0
-notice forward                 second to third register                 37      +741.0     +7.4
-notice forward                 third register to port                   37      +166.5     +55.6
+store data and mask            port to request register                 576     +127.5     +10.2
+store data and mask            request register to station              576     +380.1     +10.5
+store data and mask            station to pair channel                  576     +518.1     +10.2
+store data and mask            pair channel to macros                   1,024   +243.6     +10.5
+fill data                      fill slot to macros                      1,024   +402.0     +10.2
+fill response                  fill slot to column read register        512     +556.6     +10.5
+read data                      macros to column read register           512     +469.3     +150.6
+read data                      column read register to crossbar input   513     +379.6     +10.2
+read data                      crossbar input to crossbar output        513     +245.6     +11.5
+read data                      crossbar output to response register     512     +587.8     +10.1
+read data                      response register to port                512     +208.0     +28.8
+lane selects and response tag  request register to crossbar             128     +594.4     +10.6
+L2 request                     queue to port                            626     +93.5      +11.8
+bank address and enables       hit and way register to macros           160     +161.9     +12.1
+walk indices                   tag macros to walk                       570     +65.4      +147.5
+walk indices                   walk to region copies                    32      +242.9     +14.9
+notice forward                 port to first register                   37      +88.9      +10.6
+notice forward                 first to second register                 37      +490.8     +31.6
+notice forward                 second to third register                 37      +677.6     +15.1
+notice forward                 third register to port                   37      +215.4     +13.7
 =============================  =======================================  ======  =========  ========
 
-Every stage meets setup and hold. The narrowest setup is on the tag macros'
-read into the walk (+129.6 ps), followed by the notice and store inputs from
-their ports (+144.2 ps and +147.9 ps). The bank address crosses the array in
-one cycle with +180.8 ps. No stage comes within 90 ps of the block's worst
-setup.
+Every stage meets setup and hold at 833 ps. The narrowest setup is on the
+tag macros' read into the walk (+65.4 ps), followed by the notice input and
+the L2 request queue to its port (+88.9 ps and +93.5 ps). The bank address
+crosses the array in one cycle with +161.9 ps. The block's worst setup
+(+13.5 ps at sign-off) lies on a north input that no bus stage holds, the
+enable of a fill slot's clock gate.
 
-The narrowest hold is on the store data from the station to the pair channel
-(+6.2 ps). Nine stages hold between +6.2 ps and +7.9 ps, just above the
-6 ps margin of the hold ECO, because hold repair pads only the ends that
-miss it (section 8.2). Sign-off reads hold at FF up to 3 ps below the flow,
-so these stages may come as close as about +3 ps there, next to the block's
-worst of +3.2 ps.
+The narrowest hold is on the read data from the crossbar output to the
+response register (+10.1 ps). Every stage holds at least the 10 ps margin
+of the hold rounds (section 8.2), and sign-off reads +9.71 ps as the
+block's worst, at a data macro's write data.
+
+Sections 10.2 to 10.4 describe the stations, repeaters and layers of
+layout F8 as built at 909 ps.
 
 10.2 Stations as built
 ----------------------

@@ -36,11 +36,12 @@ File                              Content
 
 The include file needs ``tb`` on the include path.
 
-This plan describes the bench of release 2.0, which is the bench of release
-1.1. Release 1.1 changed the bench by a patch beside the released files,
-and release 2.0 holds that change in the locked testbench. Section 8 lists
+This plan describes the bench of release 3.0, which is the bench of release
+2.1. Releases 1.1 and 2.1 changed the bench by patches beside the released
+files, and the locked testbench now holds both changes. Section 8 lists
 what changed in the released runs and checks, and section 9 describes the
-run added for bit 1 of ``CONTROL``.
+run added for bit 1 of ``CONTROL``. The same bench serves both grades, each
+at its own period.
 
 1.1 Reference model
 -------------------
@@ -154,9 +155,8 @@ the specification fixes.
 3 Runs
 ======
 
-The bench has eleven runs, listed below with what each covers. Release 2.1
-adds a twelfth, ``+test=notice_filter_off``, in the testbench patch of its
-ECO. R1 to R12 are
+The bench has twelve runs, listed below with what each covers. The twelfth,
+``+test=notice_filter_off``, came with release 2.1. R1 to R12 are
 the findings of the design review, and S1 to S5 are the later review cases of
 the same document.
 
@@ -247,7 +247,7 @@ Run                                     Content
                                         (sections 7.2, 9.3 and 9.4)
 ======================================  =========================================================
 
-In the patched testbench the reference model holds the recent-region filter
+The reference model holds the recent-region filter
 itself: the four regions that it last passed, overflowed notices included,
 emptied by reset and an accepted acquire, each notice judged with bit 2 as
 it stands after the notice's sampling edge. ``NOTICES_FILTERED`` is checked
@@ -327,8 +327,10 @@ it. The figures and their bounds are given below.
 Figure                       Measurement                                                   Bound
 ===========================  ============================================================  ==========
 ``load_hit_gbps``            64 bytes per accepted load over 4,000 back-to-back hits,      at least
-                             from the simulated time between the first and the last        70.0
-                             acceptance plus one period (workload run)
+                             from the simulated time between the first and the last        76.5 at
+                             acceptance plus one period (workload run)                     833 ps,
+                                                                                           70.0 at
+                                                                                           909 ps
 ``hit_latency_cycles``       worst latency of a load known to hit: lines filled and        at most 8
                              never evicted or invalidated, at most four lines a set
 ``notice_visible_cycles``    least gap from a notice to the acceptance of an acquire       at most 6
@@ -386,7 +388,7 @@ Each run is built and run with Verilator from the project's root.
        rtl/*.v tb/models/*.v ICG_MODEL.v \
        tb/reference_model.sv tb/l2_model.sv tb/brickwork_l1d_tb.sv \
        -Mdir build/tb/obj -o sim
-   build/tb/obj/sim +test=latency +period_ns=0.909
+   build/tb/obj/sim +test=latency +period_ns=0.833
 
 ``ICG_MODEL.v`` stands for a simulation model of the kit's clock-gate cell.
 A run passes when its last line is ``BENCH PASS``. An error prints

@@ -9,37 +9,71 @@ Brickwork-L1D is the vector L1 data cache of one compute unit: 32 KB in
 512 lines of 64 bytes, 4 ways by 128 sets, write-through with no dirty state,
 with acquire invalidation filtered by the 4 KB regions that other agents
 wrote in the closing epoch. The block `brickwork_l1d` is one flat level in
-ASAP7 with 24 SRAM macros, timed at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C.
-Load hits return one line per cycle at a latency of 8 cycles, and remote
-write notices pass north to south in exactly 3 cycles. CONTROL bit 1, filter
-off, makes every acquire a full invalidate until software clears it, and
-CONTROL bit 2, notice filter off, stops the recent-region filter of notices
-from dropping any. Release 2.0 is laid out again from the bit 1 RTL with
-spare cells for fixes in metal only, and replaces release 1.1 in the parent
-unchanged. Release 2.1 adds bit 2 as the first metal-only change on those
-spares: every cell of 2.0 keeps its master and place.
+ASAP7 with 24 SRAM macros, timed at SS, 0.63 V, 100 C. Release 3.0 is its
+1.2 GHz grade: closed at 833 ps, and signed off on the same layout at
+909 ps (1.1 GHz) as well. Load hits return one line per cycle at a latency
+of 8 cycles, and remote write notices pass north to south in exactly 3
+cycles. CONTROL bit 1, filter off, makes every acquire a full invalidate
+until software clears it, and bit 2, notice filter off, stops the
+recent-region filter of notices from dropping any. Release 3.0 keeps the
+function, cycle counts, outline, pins and pin order of release 2.1 and
+replaces it in the parent.
 
-![Release 2.1 layout: tag column and region copies west, data array in two banks of eight columns, crossbar east; the 14 spares used and the 41 nets routed again highlighted, fill and grid hidden](doc/layout_2_1.png)
+![Release 3.0 layout F12: tag column and region copies west, data array in two banks of eight columns, crossbar east; spare cells highlighted, fill and grid hidden](doc/layout_3_0.png)
 
-The picture is the release 2.1 layout F11 with the spares that it uses and
-the nets that it routed again highlighted, drawn by `flow/picture.tcl` with
-the fill and the grid hidden (`make eco_pictures`). `doc/layout_2_1_port.png`
-shows cluster 02 beside the register port close up, and `doc/layout_2_0.png`
-the release 2.0 layout F10 with its 27 spare clusters.
+The picture is layout F12 with its spare cells highlighted, drawn by
+`flow/picture.tcl` with the fill and the grid hidden (`make
+picture_spares`). `doc/layout_3_0_cluster.png` shows spare cluster 02 close
+up.
 
-Release 3.0, the 1.2 GHz grade of the same block, is in work on this
-branch: the sources hold release 2.1's function (CONTROL bits 0 to 2) in the
-RTL and its twelve testbench runs, and the block is to be signed off at
-833 ps and at 909 ps on one layout. Until that layout is signed off, the
-figures below are those of release 2.1.
+Release 3.0 is layout F12, signed off in run W10 with both
+configurations: SIGNOFF PASS with 30 checks at 1.2 GHz
+(`signoff/brickwork_l1d_1200mhz.toml`) and at 1.1 GHz
+(`signoff/brickwork_l1d.toml`), with the frozen check against release 2.1's
+pins and outline, the goals and the six planted faults of each. The
+project's own checks on F12 passed, and the pending list is empty.
+
+## Targets and results
+
+The figures below are those of layout F12 in run W10, which recorded both
+configurations in `runs/signoff.csv`. Runs are described in `runs/`.
+
+| Target | Specification | 1.2 GHz grade (833 ps) | 1.1 GHz (909 ps) | Source |
+|---|---|---|---|---|
+| Load-hit bandwidth | at least 76.5 GB/s (70.0 at 1.1 GHz) | 76.83 GB/s | 70.41 GB/s | bench, workload run |
+| Hit latency | at most 8 cycles | 8 | 8 | bench, every run, RTL and both netlists |
+| Notice to acquire visibility | at most 6 cycles | 0 | 0 | bench |
+| Notice forward latency | exactly 3 cycles | 3 (every notice) | 3 (every notice) | bench |
+| Acquire completion | at most 140 cycles | 137 | 137 | bench |
+| Twelve runs | pass | pass on the RTL, the synthesized and final netlists and in the netlist latency check | pass on the RTL and both netlists | sign-off bench and gatesim, netlist latency |
+| Drop-in for release 2.1 | ports, pins, pin order and outline kept | 0 changes | 0 changes | sign-off frozen, views check |
+| Setup at SS | no negative slack | +13.5 ps | +89.5 ps | sign-off slack |
+| Hold at SS, TT and FF, both modes | at least 6 ps (goal), 10 ps in the flow | +9.71 ps (FF), +14.2 ps (TT), +16.0 ps (SS); the flow reads +10.0 ps at FF | same | sign-off slack and goals, final report |
+| Scan shift at 10 ns | no negative slack | +9.18 ns setup, +9.71 ps hold; 16 chains of 913 to 914 flops | same | final report, scan check |
+| Port-register skew | within 41.7 ps of the mean (45.5 at 1.1 GHz) | 20.0 ps worst | same | sign-off clocks, clock report |
+| Standard cells | about 48,000 (limit 96,000) | 46,432 synthesized, 59,529 in the final layout | same layout | sign-off size, final report |
+| Outline | die at most 45,556 um2 | 280.206 x 155.79 um core; die 45,555.5 um2 | same | sign-off goals |
+| SLVT share | at most 28% of cells | 5.7% (3,391 of 59,529) | same | final stage |
+| Static IR drop | at most 3% per rail | 1.11% VDD, 1.26% VSS (estimate) | 1.01% VDD, 1.16% VSS (estimate) | sign-off ir |
+| Power on the workload | recorded | 172.5 mW at TT (estimate) | 157.8 mW at TT (estimate) | sign-off power |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| Equivalence | netlists equal to the RTL | proved by the sign-off command's equiv and rtl checks, and by the equivalence tool on the final netlist (19 s) | same | sign-off equiv and rtl, `make equiv_final` |
+| Routing, LVS | clean | clean | clean | sign-off routing, lvs |
+| DRC | no class beyond a stock block's | none in the 99 windows drawn | same | sign-off drc |
+
+The timing plan of the grade, with the classes that 833 ps made fail on
+release 2.1's layout and the fix of each, is `doc/timing_1200mhz.rst`, and
+the record of the grade is `runs/release_3_0.rst`.
 
 ## Earlier releases
 
 Each release rebuilds from a clone checked out at its commit with `make
 signoff SIGNOFF_FLAGS=--release`, which signs it off with its own
 configurations. Their lock check now compares them with a lock that holds
-both grades' limits and release 2.1's testbench, so it fails there, while
-every other check still judges the release as it was.
+both grades' limits and release 2.1's testbench, so it fails there (seen
+at c2b33c1: 5 of 10 locked files changed), while every other check still
+judges the release as it was.
 
 | Release | Commit | Release run | Content |
 |---|---|---|---|
@@ -48,103 +82,55 @@ every other check still judges the release as it was.
 | 1.1 | e0a555a | R2, SIGNOFF PASS with 31 checks | CONTROL bit 1 as a functional ECO (`runs/release_1_1.rst`) |
 | 1.0 | 6ef6d5d | R1, SIGNOFF PASS with 30 checks | first release (`runs/release_1_0.rst`) |
 
-## Targets and results
+## RTL
 
-The figures below are those of release 2.1 in release run R4 on commit
-c2b33c1, which rebuilt layouts F10 and F11 from a clean checkout with an
-empty build folder; each equals that of the recording run W9
-(`runs/release_2_1.rst`). Release 2.0's figures in the same run equal those
-of R3 and W8 (`runs/release_2_0.rst`). Runs are described in `runs/`.
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Load-hit bandwidth | at least 70.0 GB/s | 70.41 GB/s, also with bit 2 set under notices | bench, workload and notice filter-off runs, RTL and final netlist |
-| Hit latency | at most 8 cycles | 8 | bench, every run, RTL and final netlist |
-| Notice to acquire visibility | at most 6 cycles | 0 | bench, latency and notice filter-off runs, RTL and final netlist |
-| Notice forward latency | exactly 3 cycles | 3 (every notice) | bench, every run, RTL and final netlist |
-| Acquire completion | at most 140 cycles | 137 | bench, RTL and final netlist |
-| Notice filter-off run and the other eleven runs | pass | pass on the patched RTL, the synthesized and final netlists (gatesim) and in the netlist latency check | sign-off bench and gatesim, netlist latency |
-| Metal-only change on release 2.0 | base layers, ports, pins, pin order, outline, clock tree and grid layers kept | 0 changes but the bit's flop as a new sink; 0 cells added, removed, moved or resized; 41 nets rerouted (plan: 41) | sign-off frozen and goals |
-| Spare cells | used from the clusters of release 2.0 | 14 used in clusters 00, 02, 03 and 07; 688 of 702 left, 23 clusters whole | floorplan check, spare-cell report |
-| Standard cells | about 48,000 (limit 96,000) | 46,477 synthesized (patched RTL), 57,375 in the final layout, as in 2.0 | sign-off size, final report |
-| Outline | die at most 45,556 um2 | 280.206 x 155.79 um core; die 45,555.5 um2 | sign-off goals |
-| Setup, 909 ps at SS | no negative slack | +29.2 ps (a hold pad on `address_q[1]`; +48.7 ps in 2.0) | sign-off slack |
-| Hold at SS, TT and FF, both modes | at least 6 ps (goal) | +6.05 ps (FF), +8.8 ps (TT), +9.5 ps (SS) | sign-off slack and goals |
-| Scan shift at 10 ns | no negative slack | +9.12 ns setup, +6.05 ps hold; 16 chains of 913 to 914 flops | sign-off slack, scan check |
-| SLVT share | at most 28% of cells | 1.1% (604 of 57,375) | final stage of 2.0, cells unchanged |
-| Static IR drop | at most 3% per rail | 1.01% VDD, 1.15% VSS (estimate, macro powers assumed) | sign-off ir |
-| Power on the workload | recorded | 157.7 mW at TT, 134.9 mW of it in the macros (estimate) | sign-off power |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | sign-off mutants |
-| Equivalence | netlist equal to the patched RTL | proved by the sign-off command's equiv and rtl checks; the equivalence tool left it undecided at 892 s | sign-off equiv and rtl, `make eco_equiv` |
-| Routing | no open, short or marker | clean | sign-off routing |
-| LVS | clean | clean | sign-off lvs |
-| DRC | no class beyond a stock block's | none in the 99 windows drawn | sign-off drc |
-| Port-register skew | within 45.5 ps of the mean | 22.5 ps worst (sign-off) | sign-off clocks, clock report |
-
-## RTL freeze
-
-The RTL is frozen at commit 4f8d6bf, the last change to `rtl/`. The final
-outline is a die of 284.526 x 160.11 um with a core of 280.206 x 155.79 um
-(1.80:1), inset 2.16 um on each side, at 52.0% starting utilization (cells,
-taps and macros over the core on the floorplan), and the locked limits hold
-it as a goal on the die area. From here on an RTL change needs a reason from
-a report, a review finding or a failing test, recorded in `runs/`. The
-closure at the frozen outline changed no RTL: the one unknown that the
-equivalence reference reports cannot be read (run record "Unknowns in the
-RTL and the strict equivalence proof"). Since release 1.0 the RTL,
-testbench, constraints and `design.json` are locked, and release 1.1 changes
-the design only through the patches and scripts in `eco/` of its commit.
-Release 2.0's lock holds that function in the RTL.
+The RTL is that of release 2.0 with release 2.1's change applied, so that
+`register_port` holds CONTROL bits 0 to 2. The testbench and both grades'
+limits are locked. The RTL, constraints and `design.json` are not, because
+a grade may restructure logic inside the fixed cycle counts, but every RTL
+change needs a reason from a report, keeps every cycle count and is judged
+by the locked bench. Release 3.0 changed no RTL for timing: the trials and
+F12 closed 833 ps with synthesis at the grade's period, flavour and sizing.
+The outline is a die of 284.526 x 160.11 um with a core of 280.206 x
+155.79 um (1.80:1), as frozen at release 1.0.
 
 ## Status
 
 Done: the specification (interface specification and design plan), the
 protocol models (`make model`), the full RTL with 24 tracker entries and
-CONTROL bit 1, the self-checking testbench with its reference model,
-constraints for the `func` and `shift` modes, and the flow to a routed and
-signed-off GDS with a designed clock tree whose clock gates are copied
-towards their registers, scan chains stitched by location and ordered by
-clock leaf, spare-cell clusters, a grid on M5 to M9, and hold closed to
-6 ps on sign-off's extraction. Release 2.1 adds CONTROL bit 2 through RTL
-and testbench patches and a metal-only ECO stage on the spares, with its
-own sign-off configuration. `make views` and `make eco_views` build the
-hand-off views of releases 2.0 and 2.1 (GDS, LEF, Liberty for each mode at
-SS and FF, netlist, SPEF, SDC and the spare-cell report), described with
-the pins, what a parent keeps and reads again, port budgets, clock, power
-and hold margin in `doc/integration.rst`. Six of the project's own checks
-have a planted fault in each sign-off configuration that the sign-off
-command's faults check runs. The runs are recorded in `runs/`, with the
-figures of W8 (release 2.0) and W9 (release 2.1) in `runs/signoff.csv`.
+CONTROL bits 0 to 2, the self-checking testbench with its reference model,
+constraints for the `func` mode at either grade and the `shift` mode, and
+the flow to a routed and signed-off GDS with a designed clock tree whose
+clock gates are copied towards their registers, scan chains stitched by
+location and ordered by clock leaf, spare cells sited by logic density near
+ungated registers with delay cells beside the port registers, a grid on M5
+to M9, and hold closed to 10 ps on sign-off's extraction. `make views`
+builds the hand-off views (GDS, LEF, Liberty for each mode at SS and FF and
+for `func` at both grades, netlist, SPEF, SDC and the spare-cell report),
+described with the pins, what a parent keeps and reads again, port budgets,
+clock, power and hold margin in `doc/integration.rst`. Six of the project's
+own checks have a planted fault in each sign-off configuration that the
+sign-off command's faults check runs. The runs are recorded in `runs/`,
+with the figures of W10 in `runs/signoff.csv` for both configurations.
 
-Known weaknesses: the equivalence tool did not decide the routed netlists
-of releases 1.1, 2.0 and 2.1 within 1,200 s (tools notes, section 3); the
-sign-off command's `equiv` and `rtl` checks prove them, and the tool proves
-the placed netlist in CI. Hold at FF is +6.05 ps in 2.1 (+6.04 ps in 2.0)
-against the goal of 6 ps, so a metal fix near a port-input register should
-expect to pad it, as 2.1 padded four. The hold pad of `address_q[1]` lies
-31 um away and took 2.1's setup from +48.7 to +29.2 ps. The ECO routes every
-touched net again in full, the clock leaf of the new flop and the inverted
-reset included, because the router cannot extend a held wire; the leaf's
-other paths were timed again. The bench checks `NOTICES_FILTERED` exactly
-only until a notice overflows, and bounds it after. The DRC deck of the sign-off command
-runs on sampled windows of 99 of the die's 493, not on the whole die. Three
-mutants survive (test plan, section 7): the equivalence tool found each not
-equal to the design, and they change only timing that the specification
-leaves free, or need a fill that the L2 must never send. Of the 2,915 hold
-cells, 1,578 are on port inputs into registers clocked after the mean
-arrival, which the locked budgets' minimum delay of 0 asks for. The spare
-flops of eight clusters on the east side lie 34 to 98 um from the nearest flop on a leaf
-of the ungated clock tree, because the crossbar's registers are on gated
-leaves (spare-cell report). The report does not list the ungated nets that
-feed clock gates, which may lie nearer. Only registers carry their unit's name in
-the flat netlist, so spare reach by unit is measured on registers. The
-reset registers' outputs are buffered by the flow's repair, not by a tree
-of their own design. Power and IR drop are estimates because the macros
-have no power views. The hand-off views were checked against each other,
-the netlist and release 1.1's pins, but were not read by a parent design.
-Seven DRC draws on F10 (W8 and seeds 2 to 7) found no judged marker and took
-about 266 of the 493 windows together (54%).
+Known weaknesses: the tightest paths are north inputs, between +13.5 and
+about +19 ps at 833 ps. The inputs' least delay of 0 makes hold pads at FF, which
+cost up to 180 ps at SS on `l2_fill_data`, and the enable of a fill slot's
+clock gate is timed against a gate clock about 130 ps ahead of the port
+budgets' reference. The clock tree of F12 is 13 to 21 ps later than 2.0's,
+so a parent must balance its tree again. The equivalence tool proves the
+routed netlist only by folding the tree's copies of each clock gate into
+the original first, which assumes that the copies power up alike (tools
+notes, section 3). The bench checks `NOTICES_FILTERED` exactly only until
+a notice overflows, and bounds it after. The DRC deck of the sign-off
+command runs on sampled windows of 99 of the die's 493, not on the whole
+die. Three mutants survive (test plan, section 7). Five spare clusters, in
+the crossbar band and two corners, hold gates only, because no ungated
+register lies within their reach. Only registers carry their unit's name in
+the flat netlist, so spare reach by unit is measured on registers. Power and
+IR drop are estimates because the macros have no power views. The hand-off
+views were checked against each other, the netlist and release 2.1's pins,
+but were not read by a parent design.
 
 ## Use
 
@@ -153,11 +139,13 @@ about 266 of the 493 windows together (54%).
 | `make test` | the checks that CI runs: function checks at 1.1 GHz (lock, design, bench, coverage, mutants), lock, design and bench at 1.2 GHz, the flow through spare cells and placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the floorplan check |
 | `make place` | synthesis, floorplan, global placement, spare cells and placement into `build/flow` |
 | `make final` | clock tree, routing, two hold rounds on sign-off's extraction, final extraction, GDS and picture |
-| `make final_report` | setup, hold and slew of both modes at SS, TT and FF on sign-off's extraction, and the worst ends by unit; fails under 6 ps of hold |
+| `make final_report` | setup, hold and slew of each mode at SS, TT and FF on sign-off's extraction, and the worst ends by unit; fails under 10 ps of hold |
+| `make timing_classes` | failing setup ends by class at 833 ps (`CLASS_DB`, `CLASS_SPEF` and `CLASS_PERIOD` name another layout or period) |
 | `make check_floorplan check_final` | floorplan, scan and spare-cell targets of the floorplan, placed and routed DEFs |
 | `make clock_report bus_report bus_build hold_report reset_report port_report layer_use` | the project's reports of the routed layout |
-| `make scan-shift reset-x netlist-latency` | scan shift through every chain, four-state reset and the testbench runs with their bounds on the final netlist |
-| `make views check_views` | hand-off views in `build/flow/views`, then their check as they stand, with the pins compared with release 1.1 |
+| `make scan-shift reset-x netlist-latency netlist-latency-synth` | scan shift through every chain, four-state reset, and the testbench runs with their bounds at 833 ps on the final and the synthesized netlist |
+| `make equiv equiv_final` | the equivalence tool on the placed and on the routed netlist |
+| `make views check_views` | hand-off views in `build/flow/views`, then their check as they stand, with the pins compared with release 2.1 |
 | `make picture_spares spare_figures` | pictures with the spare cells highlighted, and their area and leakage by master |
 | `make release_pins` | release 2.1 rebuilt at its commit in a clone, and its pins written to `signoff/release_2_1_pins.def` |
 | `make model` | the two protocol models (needs Debian's `rumur`, outside CI) |
@@ -178,7 +166,8 @@ whatever the thread count. `build/` may be a link to a cache folder.
 | Document | Content |
 |---|---|
 | `doc/interface.rst` | ports, registers, latencies, ordering and reset behaviour |
-| `doc/plan.rst` | units, memories, pipelines, budgets, floorplan, clocking and bus plan |
+| `doc/plan.rst` | units, memories, pipelines, budgets, floorplan, clocking, bus plan and spare cells |
+| `doc/timing_1200mhz.rst` | timing plan of the 1.2 GHz grade |
 | `doc/eco_notice_filter.rst` | plan of the release 2.1 notice filter-off ECO, kept as its record |
 | `doc/eco_filter_off.rst` | plan of the release 1.1 filter-off ECO, kept as its record |
 | `doc/units_notice.rst` | notice, region-table and walk units |
