@@ -120,3 +120,40 @@ was seen to stop on a pattern that matched two registers (a copy of
 ``increments_q[26]`` made by repair) before it took the chain pair from the
 netlist. ``eco/splice.py`` and ``eco/final.tcl`` stop on a touched net
 without wiring; no bad input was run through them.
+
+6 Release 3.0
+=============
+
+Both configurations of release 3.0 carry the six faults of release 2.0 on
+F12's files, and run W10's faults check passed all six in each (383 s and
+395 s). The checks that release 3.0 added or changed were each seen to fail
+on a bad input, listed below.
+
+=====================================================  ==============================================
+Input                                                  Result
+=====================================================  ==============================================
+final report, ``func`` mode, on F12's routed           "setup under 0, hold under 10 ps or slew over
+database before the hold rounds (``5_route``)          its limit in func slow, func typical, func
+                                                       fast", exit 1
+netlist latency check of F12's netlist at 909 ps       "netlist-latency: FAIL 0 of 12 runs failed (),
+against the 1.2 GHz bandwidth goal                     bounds missed: bandwidth; ... load_hit_gbps
+                                                       70.41"
+floorplan check of a placed DEF with spare cluster 05  "spare cluster 05 at (122.4 71.2) holds 0 of
+removed                                                26 spare cells"
+floorplan check of a routed DEF with a spare flop      "lies 57.5 um from the nearest ungated
+moved to (265, 90)                                     register, over 20 um"
+floorplan check of a routed DEF without the 71 delay   82 misses: each group "holds 0 of 2 delay
+groups                                                 cells", and 837 port registers beyond 12 um
+floorplan check with no spare-site record              "spare cells cannot be judged: no spare-site
+                                                       record"
+spare stage with the site reach raised to 60 um        stopped: "a spare flop lies 58.9 um from an
+                                                       ungated register, over 20 um"
+equivalence tool on a copy of F11's routed netlist     NOT-EQUIVALENT at ``reg_ack``, exit 1
+with the D input of ``u_register_port.ack_q``
+inverted
+equivalence tool on a copy of F11's routed netlist     the proof of the fold is undecided, exit 1
+with one gate copy's enable inverted
+=====================================================  ==============================================
+
+The spare and equivalence cases ran on copies made for the purpose, the
+first two on F12 as built for W10.
