@@ -353,12 +353,12 @@ T1    The windows table stood before derate     minor     Timing plan section 1 
       no reconvergence credit, so
       ``ntc_in_region[7]`` kept 196.3 ps, not
       306.
-T2    The worst class on G3, ``l2_fill_data``   minor     The port buffers are held while delay cells   F12 against G3: ``l2_fill_data`` and
-      (+24.3 ps), spends 210 of 216 ps in                 pad hold (``flow/port_cells.tcl``), so        ``ntc_in_region`` classes in
-      delay cells, one of them the port's                 repair pads behind them only as far as hold   ``make timing_classes``, hold in the
-      buffer turned into a delay cell by hold             needs. Timing plan section 4.2 corrected.     final report
-      repair, with FF hold 19 ps over the
-      margin. The notice inputs fell from
+T2    The worst class on G3, ``l2_fill_data``   minor     The port buffers are held while delay cells   F12: no port buffer is a delay cell
+      (+24.3 ps), spends 210 of 216 ps in                 pad hold (``flow/port_cells.tcl``). Timing    (1,800 on G3), ``ntc_in_region`` +88.9
+      delay cells, one of them the port's                 plan section 4.2 corrected. Repair still      ps; open: ``l2_fill_data`` +18.0 ps,
+      buffer turned into a delay cell by hold             pads some fill data bits beyond the margin    388 of its 512 bits over 20 ps of hold
+      repair, with FF hold 19 ps over the                 with separate pads (release 3.0 record).      at FF (``make timing_classes``, final
+      margin. The notice inputs fell from                                                               report)
       +95.5 to +53.0 ps the same way.
 T3    The read data crossing row gave +75.6     minor     Timing plan section 2 names both classes.     ``make timing_classes`` on F12
       ps, which is the fill select inside the

@@ -68,9 +68,14 @@ slot's clock gate (+17.2 ps), whose clock arrives about 130 ps before the
 port budgets' reference and whose gate cell has 45 to 70 ps of setup.
 
 F12 adds the spare cells of the design plan, section 12. Its hold rounds
-added 2,071 cells, against 1,524 in G4, and ``l2_fill_data`` is back at
-+18.0 ps with three hold pads on its worst path (180 ps at SS), so that
-each of its inputs keeps 10 ps of hold at FF. The difference lies in where
+added 2,071 cells, against 1,524 in G4. No port buffer of F12 is a delay
+cell (1,800 of 2,492 were on G3), yet ``l2_fill_data`` is back at +18.0 ps
+with three hold pads on its worst path (180 ps at SS). Those pads are more
+than the routed layout needs: the path's register reads +65.3 ps of hold
+at FF behind 87 ps of pads there, and 388 of the 512 bits read over 20 ps
+of hold at FF on every register that they reach. A pass that takes out the
+pads whose ends keep the margin without them would give this time back,
+and was not written for this release. The difference lies in where
 placement put the port registers and their pads, which shifted with the new
 sites. Every class meets 833 ps, and the tightest four are north inputs
 between +15.4 and +19.2 ps.
@@ -179,7 +184,10 @@ SLVT share                      1.1%                    5.7%
 Cell area                       9,665.3 um2             9,867.3 um2
 Power at TT, 909 ps             157.7 mW                157.8 mW
 Power at TT, 833 ps             -                       172.5 mW
-Static IR drop, VDD and VSS     1.01%, 1.15% (909 ps)   1.11%, 1.26% (833 ps)
+Static IR drop, VDD and VSS,    1.01%, 1.15%            1.01%, 1.16%
+909 ps
+Static IR drop, VDD and VSS,    -                       1.11%, 1.26%
+833 ps
 Clock insertion, SS late        334.94 ps (2.0 views)   355.99 ps
 Port-register skew              22.5 ps                 20.0 ps
 Wire length                     712,380 um              706,638 um
