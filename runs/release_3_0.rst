@@ -236,3 +236,28 @@ The DRC deck ran on 99 of the die's 493 windows in each W10 run. Power and
 IR drop rest on the macro estimates of the limits. The views were not read
 by a parent design. The equivalence tool's proof of the routed netlist
 assumes that the copies of a clock gate power up alike.
+
+8 Release run R5
+================
+
+Release 3.0 is commit 14a1482. Run R5 was ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of that commit beside the
+project, with an empty build folder, at the default of 8 threads and 8
+jobs. It rebuilt the flow from synthesis, the views, both sign-off runs and
+the project's own checks in 4,115 s (68.6 minutes) and ended with exit 0.
+Its ``6_final.def``, ``6_final.v`` and ``1_synth.v`` equal those of W10.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS brickwork_l1d_1200mhz: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS brickwork_l1d: 31 passed; not applicable: antenna, rebuilt, levels
+   scan-shift: PASS 16 chains of 913 to 914 flops, 14609 in all, 784 bits each
+   netlist-latency: PASS 12 runs on build/flow/6_final.v at 0.833 ns; hit 8, visible 0, forward 3, acquire 137, load_hit_gbps 76.83
+   netlist-latency: PASS 12 runs on build/flow/1_synth.v at 0.833 ns; hit 8, visible 0, forward 3, acquire 137, load_hit_gbps 76.83
+   check_views: PASS
+
+Every figure of both configurations equals W10's, as the record checks
+show, and the final report, the floorplan, clock, port and bus reports, the
+four-state reset check and the equivalence tool on the final netlist passed
+as on W10.

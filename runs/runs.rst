@@ -59,6 +59,9 @@ G4    7e00622      port buffers held during      routed     +17.2   0      +10.0
 F12   5f9e766      spares by logic density,      sign-off   +13.5   0      +9.71  0         0    55% of 43,653 um2
                    near ungated registers,
                    delay groups (runs W10)
+R5    5f9e766      release run of 3.0 at both    sign-off   +13.5   0      +9.71  0         0    55% of 43,653 um2
+                   grades, clean clone of
+                   14a1482
 ====  ===========  ============================  =========  ======  =====  =====  ========  ===  =====================
 
 2 Records
@@ -81,7 +84,7 @@ and ``release_2_0.rst`` (the respin as release 2.0, layouts F9 and F10,
 runs W7, W8 and R3), ``release_2_1.rst`` (the notice filter-off ECO as
 release 2.1, layout F11 and its first round, runs W9 and R4) and
 ``release_3_0.rst`` (the 1.2 GHz grade as release 3.0, runs G1 to G4,
-layout F12 and runs W10).
+layout F12 and runs W10 and R5).
 ``signoff.csv`` holds the figures of the whole runs W10 on F12 under
 ``brickwork_l1d_1200mhz`` (833 ps) and ``brickwork_l1d`` (909 ps), written
 by the sign-off command (``signoff run ... --record``). The figures of

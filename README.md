@@ -26,17 +26,25 @@ The picture is layout F12 with its spare cells highlighted, drawn by
 picture_spares`). `doc/layout_3_0_cluster.png` shows spare cluster 02 close
 up.
 
-Release 3.0 is layout F12, signed off in run W10 with both
-configurations: SIGNOFF PASS with 30 checks at 1.2 GHz
+**Release 3.0 is commit 14a1482.** Its release run R5, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
+rebuilt layout F12 (its DEF and netlists equal those of run W10) and signed
+off both configurations: SIGNOFF PASS with 31 checks at 1.2 GHz
 (`signoff/brickwork_l1d_1200mhz.toml`) and at 1.1 GHz
-(`signoff/brickwork_l1d.toml`), with the frozen check against release 2.1's
-pins and outline, the goals and the six planted faults of each. The
-project's own checks on F12 passed, and the pending list is empty.
+(`signoff/brickwork_l1d.toml`), none open, the release bars, the record
+checks against W10, the frozen check against release 2.1's pins and
+outline, the goals and the six planted faults of each included. The
+project's own checks, the equivalence tool on the final netlist and the
+check of the hand-off views passed in the same run, in 68.6 minutes, and
+the pending list is empty. Later commits change documents and run records
+only.
 
 ## Targets and results
 
-The figures below are those of layout F12 in run W10, which recorded both
-configurations in `runs/signoff.csv`. Runs are described in `runs/`.
+The figures below are those of release 3.0 in release run R5 on commit
+14a1482, which rebuilt layout F12 from a clean checkout with an empty build
+folder; each equals that of the recording run W10 (`runs/release_3_0.rst`).
+Runs are described in `runs/`.
 
 | Target | Specification | 1.2 GHz grade (833 ps) | 1.1 GHz (909 ps) | Source |
 |---|---|---|---|---|
