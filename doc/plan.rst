@@ -1099,7 +1099,7 @@ Delay group                    71     142          0      71
 Total                          93     704          34     132
 =============================  =====  ===========  =====  =====
 
-The 836 cells are 1.4% of the 58,276 cells of the block. The spares count
+The 836 cells are 1.4% of the 59,529 cells of layout F12. The spares count
 in every figure (cells, area, leakage, power and utilization).
 
 A new read-write CONTROL bit that reset clears takes one ``SDFHx1``, one
@@ -1173,23 +1173,23 @@ The floorplan check measures, for each unit, the distance from the centroid
 of its cells to the nearest site and the share of its cells within 30 um of
 one. Only registers carry their unit's name in the flat netlist, so each
 unit is judged on its registers, and the last row counts every logic cell
-of the block. The table below gives the figures of the routed layout.
+of the block. The table below gives the figures of the routed layout F12.
 
 =====================  ==============  ==========================
 Unit                   Centroid to     Within 30 um of a site
                        nearest site
 =====================  ==============  ==========================
-``register_port``      6.3 um          99.5% of 414 registers
+``register_port``      6.2 um          99.3% of 414 registers
 ``request_control``    9.1 um          100% of 1,262
 ``tag_array``          18.4 um         100% of 921
 ``miss_tracker``       21.3 um         100% of 4,209
-``l2_port``            8.3 um          100% of 2,514
+``l2_port``            8.4 um          100% of 2,514
 ``notice_unit``        3.6 um          99.1% of 893
 ``region_table``       3.5 um          100% of 551
 ``acquire_walk``       12.0 um         100% of 570
 ``data_array``         3.9 um          98.8% of 1,720
-``read_crossbar``      19.7 um         99.5% of 1,638
-every logic cell       4.0 um          99.6% of 57,572 cells
+``read_crossbar``      19.6 um         99.5% of 1,638
+every logic cell       3.7 um          99.5% of 58,825 cells
 =====================  ==============  ==========================
 
 Delay groups sit beside the port registers. A port register is a register
