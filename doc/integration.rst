@@ -230,7 +230,11 @@ them.
 
 Hold at the ports depends on the parent's clock arrival at ``clk`` relative
 to its neighbours' launching registers, and is checked at the parent with
-the fast view.
+the fast view. The views hold no driver: their arcs were the same with and
+without the constraints' BUFx4 drivers. The block's input hold is signed
+off with those drivers and a minimum input delay of 0 ps; with an ideal
+driver it reads +2.6 ps at FF, on ``req_data[399]`` into request control
+(run W11; "Hand-off views of layouts F7 and F12", section 3).
 
 7 Known limits
 ==============

@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
 .. handoff_views.rst
-.. Hand-off views of layout F7 and their check
+.. Hand-off views of layouts F7 and F12 and their check
 .. ----------------------------------------------------------------------------
 
-=====================================
-Hand-off views of layout F7
-=====================================
+=========================================
+Hand-off views of layouts F7 and F12
+=========================================
 
 1 Views
 =======
@@ -64,10 +64,44 @@ views with the constraints' driving cells left out, and the files were
 byte for byte the same as those written with them, so the port driver does
 not enter the arcs.
 
-3 Not checked
+3 Drivers and the views of layout F12
+=====================================
+
+A timing model can count the clock port's driving cell into each of its
+arcs, so that hold at the parent reads better than flat timing does; the
+remedy is to write the views from constraints without drivers. The trial
+of section 2 was repeated on layout F12 with the layout tool of release
+3.0, in run W11 (commit 0f55c04, F12 rebuilt in an empty build folder).
+The flow's six views (``func`` at 833 and at 909 ps and ``shift``, each at
+SS and FF, each corner in a session of its own) were written once with
+the ``set_driving_cell`` line of the constraints left out (a trial in the
+working tree, not committed) and once from the constraints as they are.
+The six Liberty views, the abstract and the copies were byte for byte the
+same in both; each of the three written SDCs differed only by its 1,325
+driver lines. The drivers do not enter the arcs with this tool, and the
+flow keeps writing the views from the constraints as they are.
+
+The trial also shows what the drivers give the block's own input hold.
+Without them, each of the six view sessions read +2.6 ps of hold, and the
+worst hold path at FF was ``req_data[399]`` into
+``u_request_control.s0_data[399]`` (arrival 232.3 ps against 229.7 ps
+required), where with them it reads +10.0 ps inside the L2 port. The
+port hold that the block is signed off at assumes a neighbour that
+launches through a driver like BUFx4, as the constraints state, with no
+less than the 0 ps minimum input delay of the budgets. A parent checks
+hold at the ports with the fast view and its own drivers.
+
+.. code-block:: text
+
+   views: func, fast corner, period 833 ps, setup 133.4 ps, hold 10.0 ps   (drivers)
+   views: func, fast corner, period 833 ps, setup 137.0 ps, hold 2.6 ps    (no drivers)
+   views: func, slow corner, period 833 ps, setup 13.8 ps, hold 16.0 ps    (drivers)
+   views: func, slow corner, period 833 ps, setup 21.6 ps, hold 2.6 ps     (no drivers)
+
+4 Not checked
 =============
 
 The views were not read by a parent design, and the abstract's pins were
-compared with the Liberty views only, not with the GDS. The Liberty figures that pass
-through the SRAM macros rest on their typical-only views with a 10% derate
-and are estimates.
+compared with the Liberty views only, not with the GDS. The Liberty
+figures that pass through the SRAM macros rest on their typical-only views
+with a 10% derate and are estimates.

@@ -261,3 +261,26 @@ Every figure of both configurations equals W10's, as the record checks
 show, and the final report, the floorplan, clock, port and bus reports, the
 four-state reset check and the equivalence tool on the final netlist passed
 as on W10.
+
+9 Rebuild W11
+=============
+
+Run W11 rebuilt layout F12 at commit 0f55c04 (documents only changed since
+14a1482) in an empty build folder with ``make signoff`` at 8 threads and
+8 jobs, under sign-off 1.6d, in 83 minutes beside other work. Both
+configurations ended in SIGNOFF PASS with 31 checks, and each record check
+found every figure equal to W10's. The project's own checks, the views
+check and the equivalence tool on the final netlist passed as in R5. The
+same commit passed continuous integration (``.ci/run`` from a clean clone,
+4 threads and 4 jobs) in 7.7 minutes with "test: 6 passed, 0 failed".
+W11 also repeated the trial of the views without port drivers
+("Hand-off views of layouts F7 and F12", section 3): the Liberty views did
+not change.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS brickwork_l1d_1200mhz: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS brickwork_l1d: 31 passed; not applicable: antenna, rebuilt, levels
+   check_views: PASS

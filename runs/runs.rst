@@ -62,6 +62,9 @@ F12   5f9e766      spares by logic density,      sign-off   +13.5   0      +9.71
 R5    5f9e766      release run of 3.0 at both    sign-off   +13.5   0      +9.71  0         0    55% of 43,653 um2
                    grades, clean clone of
                    14a1482
+W11   5f9e766      F12 rebuilt at 0f55c04 in an  sign-off   +13.5   0      +9.71  0         0    55% of 43,653 um2
+                   empty build folder; views
+                   trial without drivers
 ====  ===========  ============================  =========  ======  =====  =====  ========  ===  =====================
 
 2 Records
@@ -71,7 +74,8 @@ The records of the runs above are kept beside this table:
 ``tracker_entries.rst`` (P1 to P3), ``first_signoff.rst`` (F1 to F5),
 ``grid_and_hold.rst`` (F6 and F7), ``signoff_f7.rst`` (the whole
 sign-off run on F7 from a clean checkout), ``handoff_views.rst`` (the
-hand-off views of F7 and their check), ``own_check_faults.rst`` (the
+hand-off views of F7 and their check, and the drivers trial of run W11 on
+F12), ``own_check_faults.rst`` (the
 faults planted for the project's own checks), ``acquires_hang_f3.rst``
 (the hang of the acquires run on F3), ``equivalence_unknowns.rst`` (the
 unknowns of the RTL and the strict equivalence proof), ``hold_repair.rst``

@@ -122,27 +122,30 @@ sign-off command's faults check runs. The runs are recorded in `runs/`,
 with the figures of W10 in `runs/signoff.csv` for both configurations.
 
 Known weaknesses: the tightest paths are north inputs, between +13.5 and
-about +19 ps at 833 ps. The worst is the enable of a fill slot's clock gate,
-timed against a gate clock about 130 ps ahead of the port budgets'
+about +19 ps at 833 ps. The worst is the enable of a fill slot's clock
+gate, timed against a gate clock about 130 ps ahead of the port budgets'
 reference. The inputs' least delay of 0 makes hold pads at FF, which cost
-up to 180 ps at SS on `l2_fill_data`, and 388 of its 512 bits keep over
-20 ps of hold at FF, more than the 10 ps margin needs; no pass takes such
-pads out again. Sign-off reads the worst hold as +9.71 ps at a data macro's
-write data, 0.3 ps below the flow's 10 ps margin, so the room above the
-6 ps goal is 3.7 ps there. The clock tree of F12 is 13 to 21 ps later than
-2.0's, so a parent must balance its tree again. The equivalence tool proves
-the routed netlist only by folding the tree's copies of each clock gate
-into the original first, which assumes that the copies power up alike
-(tools notes, section 3). The bench checks `NOTICES_FILTERED` exactly only
-until a notice overflows, and bounds it after. The DRC deck of the
-sign-off command runs on sampled windows of 99 of the die's 493, not on the
-whole die. Three mutants survive (test plan, section 7). Five spare
-clusters, in the crossbar band and two corners, hold gates only, because no
-ungated register lies within their reach. Only registers carry their unit's
-name in the flat netlist, so spare reach by unit is measured on registers.
-Power and IR drop are estimates because the macros have no power views. The
-hand-off views were checked against each other, the netlist and release
-2.1's pins, but were not read by a parent design.
+up to 180 ps at SS on `l2_fill_data`, and 388 of its 512 bits keep over 20
+ps of hold at FF, more than the 10 ps margin needs; no pass takes such pads
+out again. Sign-off reads the worst hold as +9.71 ps at a data macro's
+write data, 0.3 ps below the flow's 10 ps margin, so the room above the 6
+ps goal is 3.7 ps there. Input hold is signed off with the constraints'
+BUFx4 drivers at the ports; with an ideal driver it reads +2.6 ps at FF
+(run W11, hand-off views record, section 3). The clock tree of F12 is 13 to
+21 ps later than 2.0's, so a parent must balance its tree again. The
+equivalence tool proves the routed netlist only by folding the tree's
+copies of each clock gate into the original first, which assumes that the
+copies power up alike (tools notes, section 3). The bench checks
+`NOTICES_FILTERED` exactly only until a notice overflows, and bounds it
+after. The DRC deck of the sign-off command runs on sampled windows of 99
+of the die's 493, not on the whole die. Three mutants survive (test plan,
+section 7). Five spare clusters, in the crossbar band and two corners, hold
+gates only, because no ungated register lies within their reach. Only
+registers carry their unit's name in the flat netlist, so spare reach by
+unit is measured on registers. Power and IR drop are estimates because the
+macros have no power views. The hand-off views were checked against each
+other, the netlist and release 2.1's pins, but were not read by a parent
+design.
 
 ## Use
 
