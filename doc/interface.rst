@@ -17,13 +17,12 @@ go to L2 over a credit-based port. Writes by other agents arrive as remote
 write notices, each naming a 4 KB region, and an acquire invalidates only the
 lines of regions noticed in the closing epoch.
 
-This document describes release 2.1. Release 1.1 added the filter-off bit
-of ``CONTROL`` (sections 8.2, 9.2 and 9.3), made as an ECO on the release 1.0
-layout, and release 2.0 holds it in the RTL. Release 2.1 adds the notice
-filter-off bit, bit 2 of ``CONTROL`` (sections 7.2, 9.2 and 9.4), made as a
-metal-only change on the spare cells of release 2.0. Release 2.0 is release
-2.1 with bit 2 absent: it ignores ``reg_wdata[2]`` and reads the bit as 0.
-Everything else is as in release 1.0.
+This document describes release 3.0, the 1.2 GHz grade, which has the
+function and every cycle count of release 2.1. Release 1.1 added the
+filter-off bit of ``CONTROL`` (sections 8.2, 9.2 and 9.3), and release 2.1
+the notice filter-off bit, bit 2 of ``CONTROL`` (sections 7.2, 9.2 and 9.4).
+Release 2.0 is release 2.1 with bit 2 absent. It ignores ``reg_wdata[2]``
+and reads the bit as 0.
 
 A 48-bit physical address is split as follows.
 
@@ -170,12 +169,22 @@ every cycle.
 
 * in reset, and until the second edge after the first edge that samples
   ``rst_n`` high,
-* for one cycle to open a bubble for a fill (section 6.4),
+* for one cycle to open a bubble for a fill, and while a fill waits for the
+  spacing of its install (section 6.4),
 * for two cycles after a partial store is accepted (section 4.3),
-* from the acceptance of an acquire until its completion has been launched,
-  and after that while the notice buffer drains (section 8.1),
+* from the acceptance of an acquire until the later of two edges after its
+  clearing edge and the launch of its completion (section 9.3), and after
+  that while the notice buffer drains (section 8.1),
 * while the L2 request queue or the miss tracker has no room for the worst
   case of the requests already accepted.
+
+The L2 request queue has four places. Each accepted load or store holds one
+from its acceptance until it is sent, and a load gives its place back
+earlier when it is found to hit, or one edge after it joins an entry. Each
+load also holds one of the ``MISS_ENTRIES`` tracker entries (section 9.2)
+from its acceptance until it is found to hit, or until one edge after its
+answer takes its bubble (section 6.4). After an edge that leaves all four
+places or all tracker entries held, ``req_ready`` is low.
 
 4.2 Loads
 ---------
@@ -183,7 +192,10 @@ every cycle.
 A load reads the 64-byte line at ``req_addr[47:6]``. Lane *l* of
 ``rsp_data`` returns dword ``req_lane[4l+3:4l]`` of the line, so several
 lanes may return the same dword. The line data include every store accepted
-before the load, and no store accepted after it.
+before the load, and no store accepted after it. Only acquires order the
+writes of other agents. Without an acquire between them, a later load of a
+line can return an older write of another agent than an earlier load
+returned.
 
 A load that hits returns its response with a latency of exactly 8. A load
 that misses takes a miss-tracker entry. If no other entry is outstanding for
@@ -198,10 +210,11 @@ can leave before responses to older misses and after younger hits.
 ----------
 
 Every store is sent to L2 with its byte mask and data, including a store
-whose mask is zero. A store that hits also writes the cache line. A 64-bit
-column word that the mask covers only in part is read, merged and written two
-cycles later, and for such a partial store ``req_ready`` is low for the two
-cycles after its acceptance. A store that misses does not allocate.
+whose mask is zero. A store that hits also writes the cache line, and a
+store that misses does not allocate. A 64-bit column word that the mask
+covers only in part is read, merged and written two cycles later. For every
+partial store, hit or miss, ``req_ready`` is low for the two cycles after its
+acceptance.
 
 A store closes every outstanding tracker entry of its line whose fill has not
 yet passed the store's tag compare. A closed entry's fill answers the loads
@@ -276,24 +289,31 @@ line address, mask and data, with ``l2_req_id`` = 0.
 The L2 may send a fill (``l2_fill_valid`` high for one cycle with
 ``l2_fill_id`` and ``l2_fill_data``) only while it holds a fill credit, and
 each fill spends one. When the link comes up the block returns two fill
-credits, one a cycle, for its two fill-buffer slots, and afterwards one credit
-for each slot that it frees. A fill names the tracker entry that sent the read.
+credits, one for each fill-buffer slot, and ``l2_fill_credit`` is high in the
+two cycles after the edge that samples the acknowledge high. Afterwards the
+block returns one credit for each slot that it frees. A fill names the
+tracker entry that sent the read.
 
 6.4 Installing a fill
 ---------------------
 
-A fill is installed through a bubble, which the block opens by holding
-``req_ready`` low for one cycle. The fill writes its tag at the bubble's tag
+A fill's install and answers take bubbles, cycles in which no request is
+accepted. The block makes one by holding ``req_ready`` low for a cycle, or
+uses a cycle in which no request is presented. Each load that a fill answers
+takes a bubble of its own. A fill is installed in the bubble of its first
+answer, eight edges before that answer is sampled, so a load of the line
+accepted after that bubble hits. The fill writes its tag at the bubble's tag
 stage and its data at the same bubble's data stage, so every request in
 flight sees the line's tag and data change at the same pipeline position,
-and accepted hits keep their latency. The victim is the lowest-numbered
-invalid way of the set, or the pseudo-LRU way when all four are valid. A
-fill whose line has already been installed by an earlier fill answers its
-loads but is not installed again, so a line never stands in two ways. A
-fill is held back while a partial
-store to the same set has been accepted and has not yet written its merged
-word. Each load answered by a fill takes one response slot, so a fill with
-several joined loads opens one bubble for each.
+and accepted hits keep their latency.
+
+The bubble that installs a fill comes at least three edges after the bubble
+of another install and after the acceptance of a store, and at least five
+edges after the acceptance of a partial store. ``req_ready`` stays low while
+the fill waits for it. The victim is the lowest-numbered invalid way of the
+set, or the pseudo-LRU way when all four are valid. A fill whose line has
+already been installed by an earlier fill answers its loads but is not
+installed again, so a line never stands in two ways.
 
 Each set keeps three pseudo-LRU bits (b0, b1, b2), cleared by reset. A hit
 or an install in way *w* sets b0 to the inverse of *w*\ [1], and sets b1
@@ -333,12 +353,13 @@ Each entry has two flags, written in the current epoch and written in the
 closing epoch, which reset clears. A recent-region filter drops a notice
 whose region was recorded in the current epoch by one of the last four
 notices that the filter passed, unless bit 2 of ``CONTROL`` turns it off
-(section 9.4). The filter remembers every notice that it passes, one that
-finds the buffer full included, and reset and an accepted acquire empty it.
-The notice sampled at an acquire's acceptance edge is in the closing epoch
-and is never dropped. Other notices wait in a 16-entry notice buffer, in order,
-until the table writer takes them, one a cycle when the table is free. The
-action depends on the entry's flags and the notice's stamp.
+(section 9.4). The filter remembers each notice of the current epoch that it
+passes, one that finds the buffer full included, and reset and an accepted
+acquire empty it. The notice sampled at an acquire's acceptance edge is in
+the closing epoch, is never dropped and is not remembered by the filter.
+Other notices wait in a 16-entry notice buffer, in order, until the table
+writer takes them, one a cycle when the table is free. The action depends on
+the entry's flags and the notice's stamp.
 
 ===========  ====================  ====================================================
 Stamp        Entry flags           Action
@@ -379,9 +400,10 @@ installed, and takes no new joins.
 
 After the completion of an acquire, ``req_ready`` stays low while the notice
 buffer holds a notice old enough to delay the next walk's start beyond six
-cycles, for at most 32 cycles. When that wait runs out, every buffered notice
-is dropped and turned into the full-invalidate flag for the next acquire. An
-acquire is therefore never starved.
+cycles, and it is high again by edge *c* + 34 (section 9.3). When that wait
+runs out, every buffered notice is dropped and turned into the
+full-invalidate flag for the next acquire. An acquire is therefore never
+starved.
 
 8.2 Walk
 --------
@@ -434,7 +456,8 @@ Offset   Name                    Access  Content
                                          the recent-region filter of notices drops no
                                          notice while it is set, never cleared by the block
 0x0008   ``STATUS``              RO      bit 0 link up, bit 1 walk active, [6:2] notice
-                                         buffer level, [11:7] tracker entries in use,
+                                         buffer level, [11:7] loads that missed and
+                                         whose answer has not yet taken its bubble,
                                          [17:12] request credits held
 0x000C   ``EPOCH``               RO      [15:0] epoch, counted up at each acquire
 0x0010   ``COUNTER_CLEAR``       WO      any write clears every counter below
@@ -483,8 +506,8 @@ The acquire ends at its clearing edge *c*, at which the block clears bit 0.
 The completion is loaded into the response register at edge *c* and sampled
 at *c* + 1, unless another response holds the output slot, in which case it
 is loaded later. For a full invalidate with no notice of the closing epoch
-still buffered, *c* is *k* + 3. The next acquire can be accepted at *c* + 1 at
-the earliest.
+still buffered, *c* is *k* + 3. The next request can be accepted at *c* + 3
+at the earliest.
 
 The two bits differ in what a write during an acquire does. The rules are
 given below for a write whose register load edge is *w*.
@@ -533,9 +556,9 @@ software that changes bit 2 writes the two other bits as it wants them: a 1
 in bit 0 forces a full invalidate at the next acquire, also when the bit was
 written only to keep it set.
 
-The filter keeps its four recent regions while the bit is set: every notice
-that it passes is remembered, as with the bit clear, and reset and an
-accepted acquire still empty it. A notice sampled at edge *n* is
+The filter keeps its four recent regions while the bit is set. It remembers
+the notices that it passes as with the bit clear (section 7.2), and reset
+and an accepted acquire still empty it. A notice sampled at edge *n* is
 judged by the filter in the cycle after *n*, with bit 2 as it stands after
 edge *n*. The rules are given below for a write whose register load edge is
 *w* (section 9.3).

@@ -55,9 +55,9 @@ Unit                 Function
 ``data_array``       sixteen data wrappers, column write multiplexers,
                      partial-store merge, column read registers
 ``read_crossbar``    16-lane dword alignment, ``rsp_`` output register
-``miss_tracker``     ``MISS_ENTRIES`` entries (16, range 8 to 24), line
-                     address match, stale and closed marks, two-slot fill
-                     buffer, fill responses
+``miss_tracker``     ``MISS_ENTRIES`` entries (24), line address match,
+                     stale and closed marks, two-slot fill buffer, fill
+                     responses
 ``l2_port``          one ordered request queue for reads and stores, link
                      handshake, request and fill credit counts
 ``notice_unit``      three forward registers, hash and stamp, recent-region
@@ -66,8 +66,8 @@ Unit                 Function
                      table writer, copy arbitration between writer and walk
 ``acquire_walk``     epoch counter, walk start, set sweep, region compare,
                      valid clear, full-invalidate flags
-``register_port``    register decode, CONTROL (two bits from release 1.1),
-                     STATUS and event counters
+``register_port``    register decode, CONTROL bits 0 to 2, STATUS and event
+                     counters
 wrappers             ``sram_256x64``, ``sram_128x64``, ``sram_256x34``,
                      ``clock_gate``
 ===================  ==========================================================

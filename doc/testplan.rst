@@ -360,9 +360,6 @@ open.
 * Bits of ``CONTROL`` and ``STATUS`` that no field names are not checked.
 * The L2 model returns request credits from the edge after the block samples
   the acknowledge high.
-* The partial-store stall is required for every store with a column word
-  covered in part, whether it hits or misses, because ``req_ready`` is a
-  register.
 * With one notice in eight cycles through the walk of a full cache, up to 17
   notices can arrive in one walk while the buffer holds 16. The bench holds
   the block to the statement that nothing is lost at that rate.

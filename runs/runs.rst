@@ -88,7 +88,9 @@ and ``release_2_0.rst`` (the respin as release 2.0, layouts F9 and F10,
 runs W7, W8 and R3), ``release_2_1.rst`` (the notice filter-off ECO as
 release 2.1, layout F11 and its first round, runs W9 and R4) and
 ``release_3_0.rst`` (the 1.2 GHz grade as release 3.0, runs G1 to G4,
-layout F12 and runs W10 and R5).
+layout F12 and runs W10 and R5), and ``interface_points.rst`` (points of
+the interface specification that probes of release 3.0's RTL showed wrong
+or open).
 ``signoff.csv`` holds the figures of the whole runs W10 on F12 under
 ``brickwork_l1d_1200mhz`` (833 ps) and ``brickwork_l1d`` (909 ps), written
 by the sign-off command (``signoff run ... --record``). The figures of
