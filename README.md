@@ -90,6 +90,12 @@ judges the release as it was.
 | 1.1 | e0a555a | R2, SIGNOFF PASS with 31 checks | CONTROL bit 1 as a functional ECO (`runs/release_1_1.rst`) |
 | 1.0 | 6ef6d5d | R1, SIGNOFF PASS with 30 checks | first release (`runs/release_1_0.rst`) |
 
+The scripts and patches of the two ECOs, which release 3.0's layout does
+not need, are kept unchanged in `eco/release_1_1/` and `eco/release_2_1/`.
+They run from `eco/` in a clone at e0a555a and at c2b33c1 respectively,
+through that commit's `make signoff`, and no target or CI step of this tree
+reads them.
+
 ## RTL
 
 The RTL is that of release 2.0 with release 2.1's change applied, so that
