@@ -43,7 +43,7 @@ test: function function_1200mhz place equiv early check_floorplan
 signoff: final views
 	signoff run $(CONFIG_1200) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full_1200mhz
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) final_report timing_classes check_floorplan check_final clock_report bus_report bus_build hold_report \
+	$(MAKE) final_report timing_classes check_floorplan check_final clock_report bus_report bus_build hold_report hold_report_cases \
 	    reset_report port_report layer_use scan-shift reset-x netlist-latency netlist-latency-synth check_views \
 	    equiv_final
 

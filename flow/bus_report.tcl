@@ -3,28 +3,17 @@
 # Routed worst slack of each stage of the long buses
 # -----------------------------------------------------------------------------
 # Reads the final database and its extracted parasitics and prints, for each
-# stage of each bus in the bus plan, the worst setup slack at the slow corner
-# and the worst hold slack at the fast corner, with the number of endpoints.
+# stage of each bus in the bus plan, the worst setup and hold slack over the
+# sign-off corners, with the number of endpoints.
 # A stage whose start or end set is empty, that has no timed path or that
 # misses setup or hold is an error, and the script then exits with 1.
 # BUS_REPORT names the output table (default: reports/bus_report.rpt).
 
 set ::clock_tree_built 1
 set database $::env(FLOW_DIR)/6_final.odb
-source flow/setup.tcl
-set_propagated_clock [all_clocks]
-
+source flow/corners.tcl
 set spef $flow_dir/6_final.spef
-if {![file exists $spef]} { error "bus report: no parasitics in $spef" }
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-
-# The port budgets' mean arrival is taken when the SDC is read, so it is read
-# again on the wires. Read before them, the port stages' hold read up to
-# 6 ps low at FF.
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_signoff_parasitics $spef $sdc_file
 
 set output [expr {[info exists ::env(BUS_REPORT)] ? $::env(BUS_REPORT) : "$flow_dir/reports/bus_report.rpt"}]
 file mkdir [file dirname $output]
@@ -141,8 +130,8 @@ set stages [list \
 # -----------------------------------------------------------------------------
 # Worst slack of a stage
 # -----------------------------------------------------------------------------
-proc worst {from to delay corner} {
-    set arguments [list -path_delay $delay -scenes $corner -sort_by_slack \
+proc worst {from to delay} {
+    set arguments [list -path_delay $delay -scenes $::signoff_corners -sort_by_slack \
         -group_path_count 1 -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {[llength $from]} { lappend arguments -from $from }
     lappend arguments -to $to
@@ -164,8 +153,8 @@ foreach stage $stages {
     if {![llength $to]} {
         puts "bus report: $bus, $name: no end matches $to_spec"; incr failures; continue
     }
-    set setup [worst $from $to max slow]
-    set hold  [worst $from $to min fast]
+    set setup [worst $from $to max]
+    set hold  [worst $from $to min]
     if {$setup eq "" || $hold eq ""} {
         puts "bus report: $bus, $name: no timed path"; incr failures; continue
     }
@@ -176,7 +165,7 @@ foreach stage $stages {
 }
 
 set channel [open $output w]
-puts $channel "# Routed worst slack by bus stage: setup at the slow corner, hold at the fast corner"
+puts $channel "# Routed worst slack by bus stage over [join [lmap corner $signoff_corners { set corner_tag($corner) }] {, }]"
 puts $channel "# Written by flow/bus_report.tcl from [file tail $database] and [file tail $spef]"
 puts $channel [join $lines \n]
 close $channel

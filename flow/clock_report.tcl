@@ -10,16 +10,8 @@ set ::clock_tree_built 1
 set flow_dir $::env(FLOW_DIR)
 set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "$flow_dir/6_final.odb"}]
 set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$flow_dir/6_final.spef"}]
-source flow/setup.tcl
-set_propagated_clock [all_clocks]
-
-if {[file exists $spef]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-} else {
-    estimate_parasitics -placement
-}
+source flow/corners.tcl
+read_signoff_parasitics $spef $sdc_file
 
 set period [get_property [get_clocks clk] period]
 set bar    [expr {max(0.05 * $period, 30.0)}]
@@ -96,17 +88,17 @@ proc say {line} {
 
 say [format "clock clk, period %.0f ps, port register limit %.1f ps from the mean" $period $bar]
 say ""
-say [format "%-6s %-10s %7s %7s %7s %7s %9s" corner group count min mean max "spread"]
+say [format "%-8s %-10s %7s %7s %7s %7s %9s" corner group count min mean max "spread"]
 
 set misses 0
-foreach corner {slow fast} {
+foreach corner $signoff_corners {
     set flop_times {}
     foreach pin $flop_pins {
         set time [arrival $pin $corner]
         if {$time ne ""} { dict set flop_times [get_full_name $pin] $time }
     }
     lassign [statistics [dict values $flop_times]] low mean high
-    say [format "%-6s %-10s %7d %7.1f %7.1f %7.1f %9.1f" $corner flops [dict size $flop_times] $low $mean $high [expr {$high - $low}]]
+    say [format "%-8s %-10s %7d %7.1f %7.1f %7.1f %9.1f" $corner flops [dict size $flop_times] $low $mean $high [expr {$high - $low}]]
 
     set macro_times {}
     foreach pin $macro_pins {
@@ -115,7 +107,7 @@ foreach corner {slow fast} {
     }
     if {[llength $macro_times]} {
         lassign [statistics $macro_times] macro_low macro_mean macro_high
-        say [format "%-6s %-10s %7d %7.1f %7.1f %7.1f %9.1f" $corner macros [llength $macro_times] \
+        say [format "%-8s %-10s %7d %7.1f %7.1f %7.1f %9.1f" $corner macros [llength $macro_times] \
             $macro_low $macro_mean $macro_high [expr {$macro_high - $macro_low}]]
     }
 
@@ -134,16 +126,16 @@ foreach corner {slow fast} {
             }
         }
         if {![llength $times]} {
-            say [format "%-6s %-10s %7d   no registers" $corner $edge 0]
+            say [format "%-8s %-10s %7d   no registers" $corner $edge 0]
             incr misses
             continue
         }
         lassign [statistics $times] edge_low edge_mean edge_high
         set verdict [expr {$worst <= $bar ? "pass" : "MISS"}]
-        say [format "%-6s %-10s %7d %7.1f %7.1f %7.1f %9.1f  worst %.1f off the mean, %s" \
+        say [format "%-8s %-10s %7d %7.1f %7.1f %7.1f %9.1f  worst %.1f off the mean, %s" \
             $corner $edge [llength $times] $edge_low $edge_mean $edge_high [expr {$edge_high - $edge_low}] $worst $verdict]
         if {$verdict eq "MISS"} {
-            say "       $worst_pin"
+            say "         $worst_pin"
             incr misses
         }
     }

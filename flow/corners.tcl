@@ -16,8 +16,7 @@ file mkdir $reports
 # -----------------------------------------------------------------------------
 # Liberty at every sign-off corner
 # -----------------------------------------------------------------------------
-# Placement and routing time slow and fast only. Hold is closed here at the
-# typical corner too, which sign-off also reads.
+# Hold is closed at the typical corner too, which sign-off also reads.
 set corner_tag(typical) TT
 set corner_libs(typical) {}
 foreach flavour $flavours {
@@ -55,6 +54,7 @@ set_dont_use $dont_use_cells
 # arrival is taken when the SDC is read, so it is read again on the wires.
 # Shift paths are timed with capture paths unless a mode's SDC is given.
 proc read_signoff_parasitics {spef {sdc ""}} {
+    if {![file exists $spef]} { error "no parasitics $spef" }
     foreach corner $::signoff_corners {
         read_spef -corner $corner $spef
     }

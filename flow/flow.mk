@@ -21,7 +21,7 @@ export FLOW_DIR
 # A stage that fails after saving leaves no database, so it runs again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final final_report timing_classes equiv_final check_final picture_spares spare_figures views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report reset_report port_report layer_use check_views FORCE
+.PHONY: synth floorplan place cts route final final_report timing_classes equiv_final check_final picture_spares spare_figures views equiv picture check_floorplan check_def early clock_report bus_report bus_build hold_report hold_report_cases reset_report port_report layer_use check_views FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -216,6 +216,12 @@ timing_classes:
 # Hold cells by endpoint class and the corner that asked for them
 hold_report: $(FLOW_DIR)/6_final.odb
 	$(LAYOUT) flow/hold_report.tcl
+
+# Planted trees of layout F12: the report must file a tree that only the
+# margin asks for, and one that only TT asks for, as such.
+hold_report_cases: $(FLOW_DIR)/6_final.odb
+	$(call run,hold_report_cases,HOLD_PLANT=tests/cases/hold_typical_only.tcl HOLD_NAME=hold_cases $(LAYOUT) flow/hold_report.tcl)
+	python3 tests/hold_report_cases.py $(FLOW_DIR)/reports/hold_cases_trees.rpt tests/cases/hold_report_cases.txt
 
 # Worst slack of each port group
 port_report: $(FLOW_DIR)/6_final.odb

@@ -2,16 +2,15 @@
 # hold_report.tcl
 # Hold cells by endpoint class, mode and corner
 # -----------------------------------------------------------------------------
-# HOLD_DATABASE and HOLD_SPEF name another layout. The script exits with 1 if a hold cell
-# reaches no endpoint that it can class.
+# HOLD_DATABASE and HOLD_SPEF name another layout, HOLD_PLANT a file of
+# planted timing changes read before the trees are judged, and HOLD_NAME the
+# reports' prefix. The script exits with 1 if the parasitics are missing or
+# a hold cell reaches no endpoint that it can class.
 
 set ::clock_tree_built 1
 set flow_dir $::env(FLOW_DIR)
 set database [expr {[info exists ::env(HOLD_DATABASE)] ? $::env(HOLD_DATABASE) : "$flow_dir/6_final.odb"}]
-source flow/setup.tcl
-set block [ord::get_db_block]
-set reports $flow_dir/reports
-file mkdir $reports
+source flow/corners.tcl
 
 proc is_hold {inst} { string match hold* [$inst getName] }
 
@@ -192,16 +191,13 @@ puts "hold_report: $hold_count hold cells in [llength $trees] trees"
 # A tree's delay is the least early arrival at its loads less that at its
 # head. An endpoint's slack less that delay is its slack without the tree,
 # on the layout's own wires and with the port budgets taken after them.
+# The ends are timed as the hold rounds time them.
 set spef [expr {[info exists ::env(HOLD_SPEF)] ? $::env(HOLD_SPEF) : "$flow_dir/6_final.spef"}]
-if {[file exists $spef]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-} else {
-    estimate_parasitics -placement
+read_signoff_parasitics $spef
+if {[info exists ::env(HOLD_PLANT)]} {
+    source $::env(HOLD_PLANT)
 }
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+set report_name [expr {[info exists ::env(HOLD_NAME)] ? $::env(HOLD_NAME) : "hold"}]
 
 proc early_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins [string map {[ \\[ ] \\]} $pin]] }
@@ -212,11 +208,10 @@ proc early_arrival {pin corner} {
     tcl::mathfunc::min {*}$early
 }
 
-# The cell library's hold checks carry no scan-enable condition, so the
-# case analysis of either mode leaves every check in place. The mode is
-# therefore that of the endpoint: a shift link is timed in shift, the rest
-# in func.
-foreach corner {slow fast} {
+# Scan enable is left free, so capture paths and shift links are timed
+# together. A tree's mode is that of its endpoint: a shift link is counted in
+# shift, the rest in func.
+foreach corner $signoff_corners {
     set slack($corner) [dict create]
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
                       -endpoint_path_count 1 -slack_max 300] {
@@ -228,20 +223,20 @@ foreach corner {slow fast} {
 # -----------------------------------------------------------------------------
 # Tables
 # -----------------------------------------------------------------------------
-# In the summary, fast counts cells that the fast corner alone asked for and
-# slow those that the slow corner asked for too.
 # A tree was asked for by each mode and corner in which one of its endpoints
-# misses hold without it. Trees that only the ECO margin of 6 ps asked
-# for are listed apart; the rest were needed on the estimates of an earlier
+# misses hold without it. Trees that only the flow's hold margin asked for
+# are listed apart, and the rest were needed on the estimates of an earlier
 # stage alone.
-set margin 6
 set classes [dict create]
+set listing {}
+set slack_columns [string repeat {%8s } [llength $signoff_corners]]
 foreach tree $trees {
     lassign $tree source sink cells ends head loads
     set mode [expr {$sink eq "shift link" || $source eq "scan port" ? "shift" : "func"}]
     set askers {}
     set within_margin 0
-    foreach corner {slow fast} {
+    set without {}
+    foreach corner $signoff_corners {
         set start [early_arrival $head $corner]
         set delay inf
         foreach pin $loads {
@@ -253,9 +248,10 @@ foreach tree $trees {
                 set least [expr {min($least, [dict get $slack($corner) $end] - $delay)}]
             }
         }
+        lappend without [expr {$least == inf ? "-" : [format %.1f $least]}]
         if {$least < 0} {
             lappend askers $mode/$corner
-        } elseif {$least < $margin} {
+        } elseif {$least < $hold_margin} {
             set within_margin 1
         }
     }
@@ -264,11 +260,21 @@ foreach tree $trees {
     set key [list $source $sink [join $askers " "]]
     dict incr classes $key [llength $cells]
     dict lappend trees_of $key 1
+    lappend listing [format "%-12s %-60s %5d $slack_columns %s" [lindex $cells 0] [lindex $ends 0] [llength $cells] \
+        {*}$without [join $askers " "]]
 }
 
-set channel [open $reports/hold_cells.rpt w]
+# One line a tree: its head cell, first end, size, the least slack of its
+# ends without it at each corner and its class
+set channel [open $reports/${report_name}_trees.rpt w]
+puts $channel [format "%-12s %-60s %5s $slack_columns %s" head "first end" cells {*}$signoff_corners "asked by"]
+puts $channel [join $listing \n]
+close $channel
+
+set channel [open $reports/${report_name}_cells.rpt w]
 proc say {channel text} { puts $channel $text; puts $text }
-say $channel "# Hold cells of [file tail $database]: $hold_count cells, [llength $trees] trees"
+say $channel "# Hold cells of [file tail $database]: $hold_count cells, [llength $trees] trees,\
+    margin $hold_margin ps at [join $signoff_corners {, }]"
 say $channel [format "%-10s %-18s %-40s %7s %7s" source endpoint "asked by (mode/corner)" trees cells]
 foreach key [lsort -command {apply {{a b} { expr {[dict get $::classes $b] - [dict get $::classes $a]} }}} [dict keys $classes]] {
     lassign $key source sink askers
@@ -276,25 +282,34 @@ foreach key [lsort -command {apply {{a b} { expr {[dict get $::classes $b] - [di
         [llength [dict get $trees_of $key]] [dict get $classes $key]]
 }
 
-# Summary by class
+# Summary by class. A tree is counted under the slowest corner that asked
+# for it.
 set summary [dict create]
 dict for {key cells} $classes {
     lassign $key source sink askers
-    set column [expr {$askers in {none "margin only"} ? $askers : ([string match *slow* $askers] ? "slow" : "fast")}]
+    set column $askers
+    foreach corner $signoff_corners {
+        if {[string match */$corner* $askers]} {
+            set column $corner
+            break
+        }
+    }
     dict incr summary "$source|$sink|$column" $cells
     dict incr summary "$source|$sink|all" $cells
 }
 set rows {}
 foreach key [dict keys $summary *|all] { lappend rows [list [dict get $summary $key] [lindex [split $key |] 0] [lindex [split $key |] 1]] }
 say $channel ""
-say $channel [format "%-10s %-18s %7s %7s %7s %7s %7s" source endpoint cells fast slow margin none]
+say $channel [format "%-10s %-18s %7s [string repeat {%8s } [llength $signoff_corners]]%7s %7s" \
+    source endpoint cells {*}[lreverse $signoff_corners] margin none]
 foreach row [lsort -integer -decreasing -index 0 $rows] {
     lassign $row total source sink
     set values {}
-    foreach column {fast slow "margin only" none} {
+    foreach column [concat [lreverse $signoff_corners] {"margin only" none}] {
         set key "$source|$sink|$column"
         lappend values [expr {[dict exists $summary $key] ? [dict get $summary $key] : 0}]
     }
-    say $channel [format "%-10s %-18s %7d %7d %7d %7d %7d" $source $sink $total {*}$values]
+    say $channel [format "%-10s %-18s %7d [string repeat {%8d } [llength $signoff_corners]]%7d %7d" \
+        $source $sink $total {*}$values]
 }
 close $channel

@@ -9,21 +9,9 @@ set ::clock_tree_built 1
 set flow_dir $::env(FLOW_DIR)
 set database [expr {[info exists ::env(PORT_DATABASE)] ? $::env(PORT_DATABASE) : "$flow_dir/6_final.odb"}]
 set spef     [expr {[info exists ::env(PORT_SPEF)] ? $::env(PORT_SPEF) : "$flow_dir/6_final.spef"}]
-source flow/setup.tcl
-set_propagated_clock [all_clocks]
+source flow/corners.tcl
+read_signoff_parasitics $spef $sdc_file
 
-if {![file exists $spef]} { error "port_report: no parasitics $spef" }
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-
-# The budgets' reference is taken when the SDC is read, so it is read again
-# on the extracted wires.
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-set reports $flow_dir/reports
-file mkdir $reports
 set channel [open $reports/ports.rpt w]
 proc say {channel text} { puts $channel $text; puts $text }
 
@@ -38,23 +26,24 @@ set groups {
     {south  out 455 {ntc_out_* reg_ack reg_rdata*}}
 }
 
-proc worst {ports direction delay corner} {
+proc worst {ports direction delay} {
     set side [expr {$direction eq "in" ? "-from" : "-to"}]
-    set paths [find_timing_paths $side $ports -path_delay $delay -scenes $corner \
+    set paths [find_timing_paths $side $ports -path_delay $delay -scenes $::signoff_corners \
                    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} { return "" }
     get_property [lindex $paths 0] slack
 }
 
 set missed {}
-say $channel "# Port groups of [file tail $database], func mode: worst setup at SS, hold at FF (ps)"
-say $channel [format "%-6s %-4s %6s %9s %9s %9s" edge dir ports "external" "setup SS" "hold FF"]
+say $channel "# Port groups of [file tail $database], func mode: worst setup and hold over\
+    [join [lmap corner $signoff_corners { set corner_tag($corner) }] {, }] (ps)"
+say $channel [format "%-6s %-4s %6s %9s %9s %9s" edge dir ports "external" setup hold]
 foreach group $groups {
     lassign $group edge direction external patterns
     set ports [get_ports -quiet $patterns]
     if {![llength $ports]} { error "port_report: no port matches $patterns" }
-    set setup [worst $ports $direction max slow]
-    set hold  [worst $ports $direction min fast]
+    set setup [worst $ports $direction max]
+    set hold  [worst $ports $direction min]
     if {$setup eq "" || $hold eq ""} { error "port_report: no timed path at $edge $direction" }
     say $channel [format "%-6s %-4s %6d %9d %+9.1f %+9.1f" $edge $direction [llength $ports] $external $setup $hold]
     if {$setup < 0 || $hold < 0} { lappend missed "$edge $direction" }

@@ -9,17 +9,8 @@ set ::clock_tree_built 1
 set flow_dir $::env(FLOW_DIR)
 set database [expr {[info exists ::env(RESET_DATABASE)] ? $::env(RESET_DATABASE) : "$flow_dir/6_final.odb"}]
 set spef     [expr {[info exists ::env(RESET_SPEF)] ? $::env(RESET_SPEF) : "$flow_dir/6_final.spef"}]
-source flow/setup.tcl
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-
-if {[file exists $spef]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-} else {
-    estimate_parasitics -placement
-}
+source flow/corners.tcl
+read_signoff_parasitics $spef $sdc_file
 
 set reports $flow_dir/reports
 file mkdir $reports
@@ -65,15 +56,16 @@ proc tree_of {net} {
     list [llength $cells] $depth $leaves $sizes
 }
 
-proc worst {from delay corner} {
-    set paths [find_timing_paths -from $from -path_delay $delay -scenes $corner \
+proc worst {from delay} {
+    set paths [find_timing_paths -from $from -path_delay $delay -scenes $::signoff_corners \
                    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} { error "reset_report: no $delay path from [get_full_name $from]" }
     get_property [lindex $paths 0] slack
 }
 
-say $channel "# Reset registers of [file tail $database]: fanout, buffer stages, worst slack (ps)"
-say $channel [format "%-16s %9s %8s %7s %7s %9s %9s  %s" register endpoints buffers stages leaves "setup SS" "hold FF" sizes]
+say $channel "# Reset registers of [file tail $database]: fanout, buffer stages, worst slack over\
+    [join [lmap corner $signoff_corners { set corner_tag($corner) }] {, }] (ps)"
+say $channel [format "%-16s %9s %8s %7s %7s %9s %9s  %s" register endpoints buffers stages leaves setup hold sizes]
 foreach register {rst_n_q rst_n_west_q rst_n_east_q rst_n_north_q} {
     set inst [$block findInst "${register}\$_DFF_P_"]
     if {$inst eq "NULL"} { error "reset_report: no register $register" }
@@ -83,8 +75,8 @@ foreach register {rst_n_q rst_n_west_q rst_n_east_q rst_n_north_q} {
     set cell [get_cells [$inst getName]]
     set reached [llength [get_fanout -from [get_pins [$inst getName]/QN] -endpoints_only]]
     if {!$reached} { error "reset_report: $register reaches no register" }
-    set setup [worst $cell max slow]
-    set hold  [worst $cell min fast]
+    set setup [worst $cell max]
+    set hold  [worst $cell min]
     set size_text [join [lmap {size count} [lsort -stride 2 -index 0 $sizes] { expr {"$count $size"} }] ", "]
     say $channel [format "%-16s %9d %8d %7d %7d %9.1f %9.1f  %s" $register $reached $buffers $stages $leaves $setup $hold $size_text]
 }

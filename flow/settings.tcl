@@ -30,9 +30,11 @@ foreach master $macro_masters {
 }
 
 # Standard cells by corner, LVT first: it is the main flavour and sets units.
+# Placement and routing time the slow and fast corners.
+set layout_corners {slow fast}
 set flavours {L SL}
 array set corner_tag {slow SS fast FF}
-foreach corner {slow fast} {
+foreach corner $layout_corners {
     set corner_libs($corner) {}
     foreach flavour $flavours {
         set code $corner_tag($corner)

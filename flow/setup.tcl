@@ -13,8 +13,8 @@ set sdc_file constraints/func.sdc
 # Liberty at both corners
 # -----------------------------------------------------------------------------
 # The macros have a typical view only, which serves both corners.
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$layout_corners
+foreach corner $layout_corners {
     foreach lib [concat $corner_libs($corner) $macro_libs] {
         read_liberty -corner $corner $lib
     }

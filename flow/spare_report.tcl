@@ -6,13 +6,9 @@
 # Port budgets follow the built tree.
 set ::clock_tree_built 1
 set database $::env(FLOW_DIR)/6_final.odb
-source flow/setup.tcl
+source flow/corners.tcl
 source flow/spare_sites.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/6_final.spef
-}
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_signoff_parasitics $flow_dir/6_final.spef $sdc_file
 
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]

@@ -11,7 +11,6 @@ set clock_period_ps $::env(CLASS_PERIOD)
 set database $::env(CLASS_DB)
 source flow/corners.tcl
 
-if {![file exists $::env(CLASS_SPEF)]} { error "timing_classes: no parasitics $::env(CLASS_SPEF)" }
 read_signoff_parasitics $::env(CLASS_SPEF) constraints/func.sdc
 
 # -----------------------------------------------------------------------------

@@ -150,3 +150,18 @@ build   = "python3 tests/drop_spare_cluster.py build/flow/3_place.def 5"
 command = "make check_def LAYOUT_DEF=build/flow/3_place.def"
 says    = "holds 0 of 26 spare cells"
 needs   = ["build/flow/3_place.def"]
+
+# The hold report runs on the final database as it is, without remaking it.
+[[fault]]
+name    = "hold report without parasitics"
+build   = "rm build/flow/6_final.spef"
+command = "make -o build/flow/6_final.odb hold_report"
+says    = "no parasitics"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+
+[[fault]]
+name    = "hold report at the earlier margin and corners"
+patch   = "tests/cases/hold_report_earlier_margin.patch"
+command = "make -o build/flow/6_final.odb hold_report_cases"
+says    = "hold_report_cases: FAIL"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
