@@ -101,10 +101,10 @@ S5    Hit and notice latencies were counted by  major     One latency rule for e
       already uses the eighth cycle, so the               8, and bus stations are the existing          ``notice_forward_cycles``
       spare stage planned for bus stations                registers of edges 3 to 7 (design plan,       (``+test=latency``, ``+test=workload``)
       does not exist.                                     sections 4 and 10).
-C2    Hold cells were a sixth of the layout     major     Hold is padded only at ends that miss the     make hold_report (in make signoff),
-      (10,956 of 65,281 on F7), most of them              margin, clock gates are copied towards their  sign-off slack of run W5
-      not needed on the routed layout.                    registers with a 20 ps skew bound, each scan
-                                                          chain is ordered whole by clock leaf, and
+C2    Hold cells were a sixth of the layout     major     Hold is padded only at ends that miss the     make hold_report at the flow's margin
+      (10,956 of 65,281 on F7), most of them              margin, clock gates are copied towards their  and corners, with its planted trees
+      not needed on the routed layout.                    registers with a 20 ps skew bound, each scan  (make hold_report_cases, run W12), and
+                                                          chain is ordered whole by clock leaf, and     sign-off slack of run W5
                                                           the SRAM clocks lead by 50 ps (design plan,
                                                           sections 7.2, 7.4 and 8.2). Layout F8 holds
                                                           2,226 hold cells, each remaining class with

@@ -448,7 +448,8 @@ down by cause in the run record of the hold repair, where most of the rest are p
 inputs into registers clocked after the mean. Release 2.0's layout F10
 holds 2,915, because the 6 ps margin is now closed at every corner on
 sign-off's extraction (record of the release 2.0 respin). Release 3.0's
-layout F12 holds 4,873 for the 10 ps margin (record of release 3.0).
+layout F12 holds 4,873 for the 10 ps margin (record of release 3.0), and
+the record of run W12 classes them by the corner that asked for them.
 
 8.3 Threshold voltage
 ---------------------
@@ -687,8 +688,8 @@ from edge 4 to edge 5 is the longest wide hop and has 806 ps before derate.
 
 The worst slack of each stage on layout F12 at 833 ps is listed below, as
 ``make bus_report`` (``flow/bus_report.tcl``) reports it from the flow's own
-extraction: setup at SS and hold at FF, in the ``func`` mode, with the
-derates and uncertainties of the constraints. A stage runs from the
+extraction in run W12: the worst setup and hold over SS, TT and FF, in the
+``func`` mode, with the derates and uncertainties of the constraints. A stage runs from the
 registers, macro pins or ports of its first station to those of the next.
 The bank address (the data macros' ``addr_in``, ``ce_in`` and ``we_in``) and
 the region copies' address are timed from every start that reaches the macro
@@ -705,7 +706,7 @@ store data and mask            station to pair channel                  576     
 store data and mask            pair channel to macros                   1,024   +243.6     +10.5
 fill data                      fill slot to macros                      1,024   +402.0     +10.2
 fill response                  fill slot to column read register        512     +556.6     +10.5
-read data                      macros to column read register           512     +469.3     +150.6
+read data                      macros to column read register           512     +469.3     +130.0
 read data                      column read register to crossbar input   513     +379.6     +10.2
 read data                      crossbar input to crossbar output        513     +245.6     +11.5
 read data                      crossbar output to response register     512     +587.8     +10.1
@@ -713,7 +714,7 @@ read data                      response register to port                512     
 lane selects and response tag  request register to crossbar             128     +594.4     +10.6
 L2 request                     queue to port                            626     +93.5      +11.8
 bank address and enables       hit and way register to macros           160     +161.9     +12.1
-walk indices                   tag macros to walk                       570     +65.4      +147.5
+walk indices                   tag macros to walk                       570     +65.4      +115.8
 walk indices                   walk to region copies                    32      +242.9     +14.9
 notice forward                 port to first register                   37      +88.9      +10.6
 notice forward                 first to second register                 37      +490.8     +31.6
@@ -1020,8 +1021,12 @@ routed slack of each bus stage         routed block                      no nega
 routed M6 use over the data macros     routed block                      <= 50%
 port groups' worst setup and hold      routed block                      no negative
                                                                          slack
-hold cells by endpoint class and the   routed block                      reported
-corner that asked for them
+hold cells by endpoint class and the   routed block                      reported;
+corner that asked for them, at the                                       fails
+flow's margin                                                            without
+                                                                         the SPEF
+planted hold trees: one that only the  routed block, hold check raised   filed as
+margin and one that only TT asks for   at TT on one register             stated
 reset registers' fanout, stages and    routed block                      reported
 slack
 repeaters and routed layers of each    routed block                      reported
@@ -1030,12 +1035,14 @@ hand-off views: pins, arcs, fast       Liberty, LEF and final netlist    every p
 below slow                                                               every arc
 =====================================  ================================  ==========
 
-The scan shift, four-state reset, netlist latency, hand-off view and
-floorplan checks each have a fault in the sign-off configuration (a cut
-chain, a state register without reset, a late notice forward, a fast view
-taken from the slow corner and a turned macro). The sign-off command plants
-each in a copy of the project and requires the check to pass without it and
-fail with it.
+The scan shift, four-state reset, netlist latency, hand-off view,
+floorplan and hold-cell checks have faults in both sign-off
+configurations: a cut chain, a state register without reset, a late notice
+forward, a fast view taken from the slow corner, a turned macro, a removed
+spare cluster, a missing SPEF, and the hold report set back to 6 ps at SS
+and FF, which the planted hold trees must catch. The sign-off command
+plants each in a copy of the project and requires the check to pass without
+it and fail with it.
 
 12 Spare cells
 ==============

@@ -65,6 +65,9 @@ R5    5f9e766      release run of 3.0 at both    sign-off   +13.5   0      +9.71
 W11   5f9e766      F12 rebuilt at 0f55c04 in an  sign-off   +13.5   0      +9.71  0         0    55% of 43,653 um2
                    empty build folder; views
                    trial without drivers
+W12   5f9e766      F12 rebuilt at 65b0dbf; hold  sign-off   +13.5   0      +9.71  0         0    55% of 43,653 um2
+                   report at the flow's margin
+                   and corners, planted trees
 ====  ===========  ============================  =========  ======  =====  =====  ========  ===  =====================
 
 2 Records
@@ -88,7 +91,9 @@ and ``release_2_0.rst`` (the respin as release 2.0, layouts F9 and F10,
 runs W7, W8 and R3), ``release_2_1.rst`` (the notice filter-off ECO as
 release 2.1, layout F11 and its first round, runs W9 and R4) and
 ``release_3_0.rst`` (the 1.2 GHz grade as release 3.0, runs G1 to G4,
-layout F12 and runs W10 and R5), and ``interface_points.rst`` (points of
+layout F12 and runs W10 and R5), ``hold_report_f12.rst`` (the hold-cell
+report of F12 at the flow's margin and corners, run W12), and
+``interface_points.rst`` (points of
 the interface specification that probes of release 3.0's RTL showed wrong
 or open).
 ``signoff.csv`` holds the figures of the whole runs W10 on F12 under

@@ -122,9 +122,9 @@ to M9, and hold closed to 10 ps on sign-off's extraction. `make views`
 builds the hand-off views (GDS, LEF, Liberty for each mode at SS and FF and
 for `func` at both grades, netlist, SPEF, SDC and the spare-cell report),
 described with the pins, what a parent keeps and reads again, port budgets,
-clock, power and hold margin in `doc/integration.rst`. Six of the project's
-own checks have a planted fault in each sign-off configuration that the
-sign-off command's faults check runs. The runs are recorded in `runs/`,
+clock, power and hold margin in `doc/integration.rst`. Each sign-off
+configuration holds eight planted faults, one or two for each of seven of
+the project's own checks, which the sign-off command's faults check runs. The runs are recorded in `runs/`,
 with the figures of W10 in `runs/signoff.csv` for both configurations.
 
 Known weaknesses: the tightest paths are north inputs, between +13.5 and
@@ -163,7 +163,8 @@ design.
 | `make final_report` | setup, hold and slew of each mode at SS, TT and FF on sign-off's extraction, and the worst ends by unit; fails under 10 ps of hold |
 | `make timing_classes` | failing setup ends by class at 833 ps (`CLASS_DB`, `CLASS_SPEF` and `CLASS_PERIOD` name another layout or period) |
 | `make check_floorplan check_final` | floorplan, scan and spare-cell targets of the floorplan, placed and routed DEFs |
-| `make clock_report bus_report bus_build hold_report reset_report port_report layer_use` | the project's reports of the routed layout |
+| `make clock_report bus_report bus_build hold_report reset_report port_report layer_use` | the project's reports of the routed layout; the clock, bus, hold, reset and port reports time it on sign-off's extraction at SS, TT and FF and fail without it, and the hold report classes hold cells against the flow's 10 ps margin |
+| `make hold_report_cases` | the hold report on F12 with a hold miss planted at TT alone, which must file a tree that only the margin asks for and one that only TT asks for as such |
 | `make scan-shift reset-x netlist-latency netlist-latency-synth` | scan shift through every chain, four-state reset, and the testbench runs with their bounds at 833 ps on the final and the synthesized netlist |
 | `make equiv equiv_final` | the equivalence tool on the placed and on the routed netlist |
 | `make views check_views` | hand-off views in `build/flow/views`, then their check as they stand, with the pins compared with release 2.1 |
